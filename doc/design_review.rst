@@ -1,0 +1,121 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by readers who had no part
+in writing it and who had only the requirements and the plan. They worked concrete cases through it
+step by step (area and pin counts against the floorplan, timing budgets across clock boundaries and
+corners, the clock and power plans, and the design's own hazards), recomputed its budgets and kept
+only faults they could show with a failing case. The plan was then fixed. The table keeps the
+result, and each entry names the testbench run, unit test or flow run that covers it. A later change
+to the architecture is reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-01
+     - Blocks were accepted in any order and written in place. After one short antenna-2 block,
+       occasion 2 holds antennas 0 to 2 of its own and antenna 3 of occasion 1, and every later
+       occasion mixes two occasions without recovering.
+     - high
+     - Antennas arrive in order 0 to 3, and a block tagged 0 opens a new occasion. A block of the
+       wrong length, with a changing tag or out of order discards the partial occasion and sets a
+       sticky status bit.
+     - ``test=framing``: short block, repeated antenna, missing antenna, tag change, long block
+       and reset in mid-block, each followed by two good occasions checked against the model
+   * - DR-02
+     - With an all-zero or sub-LSB profile (noise mean 0.3 LSB) censoring ends with S = 0, so the
+       test x·n >= α·S reads 0 >= 0 and every window of every root is reported (39 false reports
+       at N_CS = 10 with three roots). A censoring factor below 1 also empties the kept set.
+     - high
+     - The reference is S_ref = max(S, n·F) with a programmable noise floor F of at least 1 LSB,
+       the comparison is strict, and a pass that keeps no sample ends censoring with the previous
+       set.
+     - ``test=noise`` (all-zero and sub-LSB occasions give only the summary word), ``tests/model``
+       (τ below 1)
+   * - DR-03
+     - Lane outputs carry the kernel's scale (T[0] = 2047) while bin 0 and the DC output were on
+       the product scale. PDP[0] came out about 2^22 too small, and preamble 0 at zero delay (peak
+       at lag 0) was missed.
+     - high
+     - The bin-0 term and the DC sum are multiplied by 2047 before the serializer.
+     - ``test=cases_small`` (preamble 0 at zero delay), ``tests/model`` (all 139 outputs bit exact
+       against a direct sum)
+   * - DR-04
+     - A stream reset at beat 80 of antenna 1 cleared the FIFO but not the core's beat index, so
+       the resent block was written from word 219 over antenna 2.
+     - high
+     - Either input-side reset clears both FIFO sides, the core's beat index and expected antenna,
+       and the partial occasion. Beats past the 139th of a block are never written.
+     - ``test=stream_reset``: reset at beat 80 of antenna 1 with another antenna held, then two
+       complete occasions checked against the model
+   * - DR-05
+     - The SRAM has pins on all four sides. With halos as wide as the channels the drivers sit 300
+       to 460 um away, which gives an address slew of 69 to 139 ps against the macro's 40 ps limit
+       and about 90 fF on ``dout0`` against 27.6 fF.
+     - high
+     - Every read uses port 1 and ``dout0`` is left open. Macros are 60 um apart and 40 um from the
+       core edge with 10 um halos and standard-cell rows in the gaps, so drivers sit within about
+       50 um of their pins. The 40 ps pin limit is handled by a run-time Liberty copy, an SDC
+       maximum transition and macro-pin entries in the sign-off configuration.
+     - placed and routed flow runs (no slew or capacitance violation on SRAM pins at sign-off) and
+       the floorplan check (macro spacing, halos and orientation)
+   * - DR-06
+     - Forward mode needs the kernel entry and the root sequence entry from the one KER macro in the
+       same cycle, and the datapath has one read port on it.
+     - medium
+     - The root-sequence generator first writes x_u(n) into input-buffer words 556 to 694, and the
+       forward transform reads them through the normal input path with the root operand taken as
+       1. The stream is held while a configure command runs.
+     - ``test=cases_large`` (roots u = 1, 25 and 138, checked bit for bit through the detection
+       results)
+   * - DR-07
+     - At L = 7 or L = 5 the surplus lanes of the last group compute 2^-138 = 1 and 2^-139 = 70
+       again, so PDP[1] and PDP[70] accumulate twice, come out 1.75 times too large and give false
+       alarms 228 times as often.
+     - medium
+     - Lanes with G·L + i >= 138 give no output, so each correlation writes 139 outputs, each
+       once.
+     - ``tests/unit`` at L = 5, 6 and 7 against the model, ``tests/model`` (Rader schedule equals
+       a direct DFT at each L)
+   * - DR-08
+     - Twiddle writes during an occasion race the kernel reads (on average one same-address
+       collision per reload), and a root count raised from 1 to 3 without a configure command
+       correlates against root-store words that were never written.
+     - medium
+     - Table writes and configure commands are refused while busy and set a sticky bit. The root
+       set takes effect only through a configure command, and a table or root write clears
+       roots_valid.
+     - ``test=config_busy``: table write, root-count write and configure command during an
+       occasion, with the refusal, the status bits, the unchanged reports of that occasion and
+       the next occasion waiting for a configure command
+   * - DR-09
+     - A core reset asserted while done sat between the two stages of its synchronizer made
+       ``reg_ack`` rise 50 ns later, inside the reset, acknowledging a write that the reset had
+       erased.
+     - medium
+     - The core's reset state is synchronized into ``clk_reg``, no acknowledge is given while the
+       core is in reset, and a pending request is executed once after the reset.
+     - ``test=core_reset``: core reset with a request pending and with done between the
+       synchronizer stages, then an access in the first cycle after the reset ends
+   * - DR-10
+     - The PDP macros were clocked through the accumulator's gate, while the detector of the last
+       root reads PDP0 after the accumulator has gone idle. Its 139 reads return one word.
+     - medium
+     - Each SRAM clock gate is enabled by the OR of all users of its port.
+     - ``test=cases_large`` (preamble in the last of three roots) and ``test=cases_small``
+       (preamble with one root)
+   * - DR-11
+     - ``reg_rdata`` launched by ``clk_core`` misses the 20 ns ``clk_reg`` output budget by about
+       10 ns if timed as a related path, and is not timed against its budget if it is not.
+     - medium
+     - A ``clk_reg`` output register takes the read data on the edge where done is first seen, and
+       ``reg_ack`` rises from the same edge.
+     - sign-off timing in ``func`` (``reg_rdata`` output budget met) and the crossing check, which
+       lists the read-data path as qualified

@@ -1,0 +1,16 @@
+// Unit clock gate
+module prd_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gclk
+);
+
+  sky130_fd_sc_hd__sdlclkp_2 gate_cell (
+    .CLK (clk),
+    .GATE(enable),
+    .SCE (scan_en),
+    .GCLK(gclk)
+  );
+
+endmodule

@@ -1,0 +1,25 @@
+// Reset synchronizer
+module prd_reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic test_mode,
+  output logic rst_out_n
+);
+
+  logic meta;
+  logic released;
+
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      meta     <= 1'b0;
+      released <= 1'b0;
+    end else begin
+      meta     <= 1'b1;
+      released <= meta;
+    end
+  end
+
+  // Bypass in test mode so that the tester controls the reset directly
+  assign rst_out_n = test_mode ? rst_in_n : released;
+
+endmodule

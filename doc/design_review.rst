@@ -27,8 +27,9 @@ to the architecture is reviewed in the same way.
      - Antennas arrive in order 0 to 3, and a block tagged 0 opens a new occasion. A block of the
        wrong length, with a changing tag or out of order discards the partial occasion and sets a
        sticky status bit.
-     - ``test=framing``: short block, repeated antenna, missing antenna, tag change, long block
-       and reset in mid-block, each followed by two good occasions checked against the model
+     - ``test=framing``: short block, one-beat block, repeated antenna, missing antenna, tag
+       change, long block, tag 0 in mid-occasion and stream reset in mid-block, each followed by
+       two good occasions checked against the model
    * - DR-02
      - With an all-zero or sub-LSB profile (noise mean 0.3 LSB) censoring ends with S = 0, so the
        test x·n >= α·S reads 0 >= 0 and every window of every root is reported (39 false reports
@@ -37,24 +38,23 @@ to the architecture is reviewed in the same way.
      - The reference is S_ref = max(S, n·F) with a programmable noise floor F of at least 1 LSB,
        the comparison is strict, and a pass that keeps no sample ends censoring with the previous
        set.
-     - ``test=noise`` (all-zero and sub-LSB occasions give only the summary word), ``tests/model``
-       (τ below 1)
+     - ``test=noise`` (all-zero, sub-LSB and noise-only occasions give only the summary word),
+       ``tests/model`` (τ below 1)
    * - DR-03
      - Lane outputs carry the kernel's scale (T[0] = 2047) while bin 0 and the DC output were on
        the product scale. PDP[0] came out about 2^22 too small, and preamble 0 at zero delay (peak
        at lag 0) was missed.
      - high
      - The bin-0 term and the DC sum are multiplied by 2047 before the serializer.
-     - ``test=cases_small`` (preamble 0 at zero delay), ``tests/model`` (all 139 outputs bit exact
-       against a direct sum)
+     - ``test=zero_delay`` (preamble 0 at zero delay, checked against the model)
    * - DR-04
      - A stream reset at beat 80 of antenna 1 cleared the FIFO but not the core's beat index, so
        the resent block was written from word 219 over antenna 2.
      - high
      - Either input-side reset clears both FIFO sides, the core's beat index and expected antenna,
        and the partial occasion. Beats past the 139th of a block are never written.
-     - ``test=stream_reset``: reset at beat 80 of antenna 1 with another antenna held, then two
-       complete occasions checked against the model
+     - ``test=reset_stream``: reset at beat 80 of antenna 1, then two complete occasions checked
+       against the model, and a reset with an occasion active and the next one held in the FIFO
    * - DR-05
      - The SRAM has pins on all four sides. With halos as wide as the channels the drivers sit 300
        to 460 um away, which gives an address slew of 69 to 139 ps against the macro's 40 ps limit
@@ -64,8 +64,9 @@ to the architecture is reviewed in the same way.
        core edge with 10 um halos and standard-cell rows in the gaps, so drivers sit within about
        50 um of their pins. The 40 ps pin limit is handled by a run-time Liberty copy, an SDC
        maximum transition and macro-pin entries in the sign-off configuration.
-     - placed and routed flow runs (no slew or capacitance violation on SRAM pins at sign-off) and
-       the floorplan check (macro spacing, halos and orientation)
+     - placed and routed flow runs (no slew or capacitance violation on SRAM pins at sign-off) with
+       the floorplan check ``tests/flow/check_floorplan.py`` (macro spacing, halos and
+       orientation)
    * - DR-06
      - Forward mode needs the kernel entry and the root sequence entry from the one KER macro in the
        same cycle, and the datapath has one read port on it.
@@ -73,8 +74,7 @@ to the architecture is reviewed in the same way.
      - The root-sequence generator first writes x_u(n) into input-buffer words 556 to 694, and the
        forward transform reads them through the normal input path with the root operand taken as
        1. The stream is held while a configure command runs.
-     - ``test=cases_large`` (roots u = 1, 25 and 138, checked bit for bit through the detection
-       results)
+     - ``test=roots`` (roots u = 1, 25 and 138, checked bit for bit through the detection results)
    * - DR-07
      - At L = 7 or L = 5 the surplus lanes of the last group compute 2^-138 = 1 and 2^-139 = 70
        again, so PDP[1] and PDP[70] accumulate twice, come out 1.75 times too large and give false
@@ -83,7 +83,7 @@ to the architecture is reviewed in the same way.
      - Lanes with G·L + i >= 138 give no output, so each correlation writes 139 outputs, each
        once.
      - ``tests/unit`` at L = 5, 6 and 7 against the model, ``tests/model`` (Rader schedule equals
-       a direct DFT at each L)
+       a direct sum at each L)
    * - DR-08
      - Twiddle writes during an occasion race the kernel reads (on average one same-address
        collision per reload), and a root count raised from 1 to 3 without a configure command
@@ -92,7 +92,7 @@ to the architecture is reviewed in the same way.
      - Table writes and configure commands are refused while busy and set a sticky bit. The root
        set takes effect only through a configure command, and a table or root write clears
        roots_valid.
-     - ``test=config_busy``: table write, root-count write and configure command during an
+     - ``test=busy_writes``: table write, root-count write and configure command during an
        occasion, with the refusal, the status bits, the unchanged reports of that occasion and
        the next occasion waiting for a configure command
    * - DR-09
@@ -102,20 +102,19 @@ to the architecture is reviewed in the same way.
      - medium
      - The core's reset state is synchronized into ``clk_reg``, no acknowledge is given while the
        core is in reset, and a pending request is executed once after the reset.
-     - ``test=core_reset``: core reset with a request pending and with done between the
+     - ``test=reset_core``: core reset with a request pending and with done between the
        synchronizer stages, then an access in the first cycle after the reset ends
    * - DR-10
      - The PDP macros were clocked through the accumulator's gate, while the detector of the last
        root reads PDP0 after the accumulator has gone idle. Its 139 reads return one word.
      - medium
-     - Each SRAM clock gate is enabled by the OR of all users of its port.
-     - ``test=cases_large`` (preamble in the last of three roots) and ``test=cases_small``
-       (preamble with one root)
+     - Each SRAM clock gate is enabled by the OR of all users of its port, and the accumulator's
+       unit gate also opens for a detector read.
+     - ``test=ncs`` (preamble in the last root, with root counts 3 and 1)
    * - DR-11
      - ``reg_rdata`` launched by ``clk_core`` misses the 20 ns ``clk_reg`` output budget by about
        10 ns if timed as a related path, and is not timed against its budget if it is not.
      - medium
      - A ``clk_reg`` output register takes the read data on the edge where done is first seen, and
        ``reg_ack`` rises from the same edge.
-     - sign-off timing in ``func`` (``reg_rdata`` output budget met) and the crossing check, which
-       lists the read-data path as qualified
+     - sign-off timing of ``reg_rdata`` in ``func`` (output budget met)

@@ -165,8 +165,16 @@ port is driven by ``sky130_fd_sc_hd__buf_2`` and loaded with 10 fF.
      - input
      - 14 ns
      - ``clk_stream``
+   * - ``s_axis_tready``
+     - output
+     - 14 ns
+     - ``clk_stream``
    * - ``rpt_valid``, ``rpt_data``, ``rpt_last``
      - output
+     - 5.5 ns
+     - ``clk_core``
+   * - ``rpt_ready``
+     - input
      - 5.5 ns
      - ``clk_core``
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
@@ -178,14 +186,13 @@ port is driven by ``sky130_fd_sc_hd__buf_2`` and loaded with 10 fF.
      - 20 ns
      - ``clk_reg``
 
-The two flow-control ports have these budgets:
-
-* ``s_axis_tready``: output delay X ns on ``clk_stream``
-* ``rpt_ready``: input delay Y ns on ``clk_core``
-
-.. pending: X and Y from the func constraints
-
-X and Y are entered here from the functional constraints.
+The two flow-control ports take the budget of their interface. ``s_axis_tready`` is driven straight
+from a flip-flop on the write side of the input FIFO, so of the 32.552 ns period, less 0.977 ns of
+uncertainty and the 14 ns outside, 17.6 ns remain for its clock-to-output delay and the wire to the
+west edge. ``rpt_ready`` passes through about 3.1 ns of logic in the detector's report handshake
+before it reaches flip-flops. Of the 12.5 ns period, less 0.375 ns of uncertainty and the 5.5 ns
+outside, 6.6 ns remain inside the block, which leaves about 3.5 ns for the wire from the east edge,
+clock skew and setup.
 
 
 Stream input
@@ -236,20 +243,29 @@ after a reset, and the expected antenna is 0 after a reset and after any discard
        ``s_axis_tlast``
      - ``err_length``
 
-A beat that changes the tag and also carries an early ``s_axis_tlast`` counts as a tag error. While
-beats are dropped, no further error is recorded. Beats past the 139th of a block are never written.
-A discarded occasion gives no report.
+Each beat sets at most one error bit. At a block start the order check comes first, so a first beat
+with an unexpected tag and ``s_axis_tlast`` counts as an order error, and a block of one beat with a
+good tag is a short block. Inside a block the tag check comes before the length check, so a beat
+that changes the tag and also carries an early ``s_axis_tlast`` counts as a tag error. While beats
+are dropped, no further error is recorded. The failing beat and the dropped beats are never written,
+nor are beats past the 139th of a block. A discarded occasion gives no report.
 
 Flow control
 ------------
 
-``s_axis_tready`` falls when the 16-word input FIFO is full. The core takes no word from the FIFO
-while the input buffer holds a complete occasion (waiting or active) or while a configure command
-runs, so the FIFO then fills. The buffer is free again when the last correlation of its occasion has
-read it. While none of this applies, the block accepts one beat per ``clk_stream`` cycle.
+The core side takes at most one word from the 16-word input FIFO every second ``clk_core`` cycle,
+which is 40 M words/s against at most 30.72 M beats/s, so in normal operation the FIFO does not
+fill and the block accepts one beat per ``clk_stream`` cycle. ``s_axis_tready`` falls when the
+FIFO is full.
 
-``s_axis_tready`` is also low while ``rst_stream_n`` or ``rst_core_n`` is asserted, and until the
-input-side reset synchronizers of both domains have released.
+The core stops taking words at once when the last beat of antenna 3 completes an occasion, and when
+a configure command starts. It takes none while the input buffer holds a complete occasion (waiting
+or active) or while the command runs, so the FIFO then fills. The occasion counts as complete, and
+can start, three ``clk_core`` cycles after its last beat is written into the buffer. The buffer is
+free again once the last correlation of its occasion has ended.
+
+``s_axis_tready`` is also low while ``rst_stream_n`` or ``rst_core_n`` is asserted and for a few
+cycles after both have ended (see `Resets`_).
 
 
 Report output
@@ -305,14 +321,25 @@ The register port uses a four-phase handshake on ``clk_reg``.
 #. You raise ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, and hold them until
    ``reg_ack`` rises.
 #. The block executes the request in the core and raises ``reg_ack``. For a read, ``reg_rdata`` is
-   valid while ``reg_ack`` is high. For a write it has no meaning.
+   valid while ``reg_ack`` is high.
 #. You drop ``reg_req``.
 #. The block drops ``reg_ack``. You may raise ``reg_req`` again in the cycle after you see
    ``reg_ack`` low.
 
-The acknowledge follows two synchronizer crossings and its latency in ``clk_reg`` cycles is not
-fixed. Every request is acknowledged, including a refused write and an access to an unlisted
-address. While the core is in reset the block gives no acknowledge.
+The block takes ``reg_we``, ``reg_addr`` and ``reg_wdata`` at the first ``clk_reg`` edge at which
+it sees ``reg_req`` high while idle. It passes the request to the core only when the core is out of
+reset and the done level of the previous request has been seen low. The core samples the request
+through a two-flop synchronizer and executes it in a single ``clk_core`` cycle, which starts on the
+third core edge after the request arrives. Its done level returns through a two-flop synchronizer
+on ``clk_reg``. With the nominal clocks ``reg_ack`` therefore rises on the third or fourth
+``clk_reg`` edge after the edge that took the request. It falls on the first edge at which
+``reg_req`` is seen low and the core has dropped its done level, which is never earlier than the
+third edge after ``reg_ack`` rose.
+
+``reg_rdata`` changes only on the edge at which ``reg_ack`` rises, and holds its value until the
+next access is acknowledged. After a write it is 0. Every request is acknowledged, including a
+refused write and an access to an unlisted address. While the core is in reset the block gives no
+acknowledge.
 
 Register map
 ------------
@@ -410,16 +437,18 @@ Stored values
   every reset. It has no defined content after power-up, so you must load all 139 entries before
   the first configure command.
 
-OCCASION_CYCLES counts from the start of the occasion's first correlation to the last PDP write of
-its last correlation. OCCASIONS, OCCASION_CYCLES and occasion_active change together when the
-occasion ends, a few core cycles after its summary word has been accepted.
+OCCASION_CYCLES counts the core cycles from the one in which the occasion's first correlation starts
+to the one in which the last PDP word of its last correlation is written, both included. OCCASIONS,
+OCCASION_CYCLES and occasion_active change together on the ``clk_core`` edge after the one at which
+the summary word is accepted. The summary word therefore carries the OCCASIONS value from before its
+own occasion is counted.
 
 Status and refusals
 -------------------
 
 The block is busy while an occasion is active or a configure command runs. While it is busy, a
 TWIDDLE write or a CONTROL write with bit 0 set is refused. A refused request changes nothing except
-that it sets ``refused``.
+that it sets ``refused``. The refusal is decided in the core cycle in which the request is executed.
 
 .. list-table::
    :header-rows: 1
@@ -477,9 +506,9 @@ Configuring
    occasion started in the meantime and a write or the command was refused. Clear refused and go
    back to step 1.
 
-A configure command generates and transforms one root after another and takes about 3,400 core
-cycles per root at L = 6. It may run while a complete occasion waits, and that occasion starts when
-the command completes.
+A configure command generates and transforms one root after another, which takes about 4,040 core
+cycles (50 us) per root at the built lane count L = 5. It may run while a complete occasion waits,
+and that occasion starts when the command completes.
 
 
 Resets
@@ -496,23 +525,30 @@ The specification lists what a reset of each domain clears. At the ports you see
      - After it ends
    * - ``rst_core_n``
      - ``s_axis_tready`` and ``rpt_valid`` are low, and a report word not yet accepted is lost with
-       the rest of its occasion. No request is acknowledged, and ``reg_ack`` falls if it was high.
+       the rest of its occasion. No request is acknowledged, and ``reg_ack`` falls at once if it
+       was high.
      - Registers hold their reset values and roots_valid is 0. The twiddle table is kept, so a
-       configure command is enough. A request whose ``reg_req`` is still high is executed once and
-       acknowledged, after the core's reset synchronizer has released. ``s_axis_tready`` rises once
-       both input-side synchronizers have released, and the first block must carry tag 0.
+       configure command is enough. A request whose ``reg_req`` is still high is executed once
+       after the reset and acknowledged. If it had already been acknowledged before the reset, you
+       see a second acknowledge for it. The first block must carry tag 0.
    * - ``rst_stream_n``
      - ``s_axis_tready`` is low, and the partial occasion and the FIFO contents are discarded
        without an error bit. A complete occasion continues, and the report and register ports are
        not affected.
-     - ``s_axis_tready`` rises once both input-side synchronizers have released. The first block
-       must carry tag 0, otherwise it sets ``err_order``.
+     - The first block must carry tag 0, otherwise it sets ``err_order``.
    * - ``rst_reg_n``
      - ``reg_ack`` is low. The core registers keep their values, and a request that the core has
        already executed stays executed. A request in flight is executed once or not at all.
-     - A ``reg_req`` that is high is taken as a new request at the first ``clk_reg`` edge after the
-       port's reset synchronizer has released, so a request held through the reset is executed
-       again. It is acknowledged in the usual way.
+     - A ``reg_req`` that is high is taken as a new request at the third ``clk_reg`` edge after
+       ``rst_reg_n`` rises, so a request held through the reset is executed again. It is
+       acknowledged in the usual way.
+
+Each reset is released through a two-flop synchronizer, so the logic behind it leaves reset on the
+second edge of its own clock after the reset input rises. The core side of the input path leaves
+reset on the second ``clk_core`` edge after both ``rst_stream_n`` and ``rst_core_n`` are high, the
+stream side two ``clk_stream`` edges after that, and ``s_axis_tready`` rises on the next
+``clk_stream`` edge. The register port sees the core leave reset two ``clk_reg`` edges after the
+core does, and only then passes a request to it.
 
 A source that raises ``s_axis_tvalid`` or ``reg_req`` in the first cycle after a reset ends simply
 waits for the handshake, and the transfer completes once the logic behind the port is out of reset.

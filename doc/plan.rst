@@ -11,9 +11,9 @@ profile (PDP) for each root, and every cyclic-shift window that holds a preamble
 its preamble index, timing offset and peak.
 
 The block is one flat module on sky130hd at 80 MHz, with eight ``sky130_sram_1kbyte_1rw1r_32x256_8``
-macros and about 38,000 standard-cell instances. What you see at the ports and registers, including
-the report word, the register map and the outcome of requests that meet, is given in the interface
-specification.
+macros and a transform engine of L = 5 lanes (see `Lane count`_). What you see at the ports and
+registers, including the report word, the register map and the outcome of requests that meet, is
+given in the interface specification.
 
 
 Dataflow
@@ -155,7 +155,8 @@ address and is registered by the user on the next rising edge.
      - PDP of root 1
 
 Each macro is addressed with the low eight bits of its unit's address. Words 695 to 767 of IN2 and
-417 to 511 of RT1 are unused.
+417 to 511 of RT1 are unused. KER, RT0 and RT1 hold 24-bit words, and their bits 31:24 are written
+as 0.
 
 Rebanking
 ---------
@@ -249,9 +250,10 @@ Crossings
        edge where done is first seen, and ``reg_ack`` rises from that edge.
    * - reset of another domain
      - stream, core, register port
-     - The stream side and the core side of the input path are both reset when either
-       ``rst_stream_n`` or ``rst_core_n`` is asserted, each through a reset synchronizer of its own
-       domain. The core's reset state reaches ``clk_reg`` through a reset synchronizer.
+     - The core side of the input path is reset by the AND of the core's synchronized reset and a
+       ``clk_core`` synchronizer of ``rst_stream_n``. The stream side takes that reset through a
+       ``clk_stream`` synchronizer, so it leaves reset two ``clk_stream`` edges after the core side.
+       The core's reset state reaches ``clk_reg`` through a reset synchronizer.
 
 Resets
 ------
@@ -297,13 +299,16 @@ For an input sequence z[n] (12-bit complex) and kernel K[j] the engine computes:
 
 The inverse mode (correlation) uses K[j] = T[j] and the forward mode (root spectra) uses
 K[j] = conj(T[j]). Complex products are exact, (a + jb)(c + jd) = (ac - bd) + j(ad + bc). Lane sums
-fit 32 bits signed and Z fits 33 bits signed, so no intermediate value overflows.
+fit 32 bits signed and Z fits 33 bits signed, so no intermediate value overflows. The conjugate
+kernel is exact as well. The kernel window carries Q with 13 bits, so in forward mode a loaded
+Q of -2048 acts as +2048 and is not saturated.
 
 Lane schedule
 -------------
 
-L is a parameter of ``prd_transform`` (6 nominal, 5 to 7 accepted). The lanes work in groups
-G = 0 to ceil(138/L) - 1. Stream time s counts the broadcasts after bin 0, starting at s = 0.
+L is a parameter of ``pangani_prd``, passed to ``prd_correlator`` and ``prd_transform``. It may be
+5 to 7, and the built design uses L = 5. The lanes work in groups G = 0 to ceil(138/L) - 1. Stream
+time s counts the broadcasts after bin 0, starting at s = 0.
 
 * Lane i of group G computes the output m = 2^-(G·L + i) mod 139 when G·L + i < 138. Lanes with
   G·L + i >= 138 give no output.
@@ -346,10 +351,23 @@ order after that until the last active lane of the last group has finished its 1
      - 2
      - 4
 
+Each lane keeps its sum in carry-save form, with two full-adder levels in the accumulate loop, and
+resolves it once when its 138 products are in, so that the accumulate loop fits one 12.5 ns cycle.
+
 The serializer emits the lane outputs in the order in which the lanes finish, m = 2^-p mod 139 for
 p = 0, 1, ..., 137 (m = 1, 70, 35, 87, ...). A group's outputs leave on L consecutive cycles,
 followed by a gap of 138 - L cycles. The DC output (m = 0) leaves last, after all 138 lane outputs.
-Every m from 0 to 138 is written exactly once per correlation.
+Every m from 0 to 138 is written exactly once per correlation. The accumulator reads, adds and
+writes back each PDP word. Because the indices of one correlation are distinct and corr_done waits
+for the last write, a read never meets a pending write of the same word.
+
+Lane count
+----------
+
+The plan's estimate was 38,000 standard-cell instances at L = 6, with the lanes about a third of
+them. The flow's first synthesis gave 52,823 instances at L = 6. L = 5, the fewest lanes accepted,
+comes nearest the estimate, so L = 5 is the built value. It costs 21% more cycles per correlation
+than L = 6, and the worst-case occasion still fits its limit (see `Cycle count`_).
 
 Root spectra
 ------------
@@ -360,9 +378,11 @@ The root sequence of root index u is::
 
 It is computed incrementally with idx(0) = 0 and idx(n+1) = (idx(n) + u·(n+1)) mod 139, and it uses
 the loaded table including T[0]. Word n is written to input-buffer word 556 + n, each 12-bit
-component sign-extended into its 16-bit field. The forward transform then reads words 556 to 694
-through the normal input path. In forward mode the correlator passes the 12-bit sample through
-unchanged (the root operand is taken as 1), so z[n] = x_u(n).
+component sign-extended into its 16-bit field. The generator writes one word per cycle, and its
+zc_done pulse comes 145 cycles after zc_start, in the cycle in which the last word is written. The
+forward transform then reads words 556 to 694 through the normal input path. In forward mode the
+correlator passes the sample through with the root operand taken as 1, saturating it to 12 bits,
+so z[n] = x_u(n) except that a component of +2048 becomes 2047.
 
 
 Numerics
@@ -452,68 +472,97 @@ bank-select paths are given in the run record.
 Occasion schedule
 =================
 
-An occasion starts when four good blocks are in the input buffer, the root spectra are valid, no
-configure command runs and the previous occasion has ended. At its start it copies N_CS,
-CENSOR_FACTOR, DETECT_FACTOR, NOISE_FLOOR and PDP_SHIFT, and it uses the root set of the last
-completed configure command.
+Only one occasion runs at a time. The sequencer starts an occasion when all of these hold:
 
-For each root r = 0 to R - 1 (R is the active root count), the four antennas are correlated in turn
-into PDP half r mod 2. After antenna 3 the half passes to the detector, which works on root r while
-root r+1 is accumulated into the other half. A root is started only when its half is free, so a
-stalled report port holds back root r+2 but never overwrites root r. The input buffer is released
-for the next occasion's blocks when the last correlation has read it. The occasion ends when its
-summary word has been accepted on the report port.
+* four good blocks are in the input buffer, which the framing logic reports three cycles after the
+  last buffer write,
+* roots_valid is set,
+* no configure command runs and no register request is being executed,
+* the summary word of the previous occasion has been accepted.
+
+At its start the occasion copies N_CS, CENSOR_FACTOR, DETECT_FACTOR, NOISE_FLOOR and PDP_SHIFT, and
+it uses the root set of the last completed configure command.
+
+For each root r = 0 to R - 1 (R is the active root count), the four antennas are correlated back to
+back into PDP half r mod 2, each corr_start in the cycle after the previous corr_done. After
+antenna 3 the sequencer hands the half to the detector and starts root r+1 in the same cycle. The
+detector takes a new root only after it has finished the previous one, which used the half that
+root r+1 writes, so no root starts into a half that the detector holds. A stalled report port
+therefore holds back root r+2 but never overwrites root r. The input buffer is released on the last
+correlation's corr_done, so the next occasion's blocks can stream in while the detector finishes the
+last root. The occasion ends when its summary word has been accepted on the report port.
+
+Configure command
+-----------------
+
+A configure command starts only while no occasion is active. At its start it copies ROOT_COUNT and
+ROOT_U into the active root set and clears roots_valid, because the root store is about to be
+rewritten. It stops taking words from the input FIFO at once. The root-sequence generator shares the
+buffer's write port with the stream side, so the first zc_start waits until no popped beat or
+stream write is in flight. For each root the sequencer then runs the generator (145 cycles) and a
+forward correlation into the root store, with two cycles between each done pulse and the next
+start. A forward correlation takes as long as an inverse one, and its corr_done comes five cycles
+after the last root-store write. When the last root is stored, roots_valid is set unless a
+ROOT_COUNT or ROOT_U write arrived during the command.
 
 Cycle count
 -----------
 
-One correlation takes 138·ceil(138/L) cycles plus a fill. The fill covers the bin-0 read, the
-six-cycle read-to-lane pipeline, the last group's extra broadcasts, the serializer and output
-rounding, the accumulator's read-modify-write and the sequencer's next start. A worst-case
-occasion has three roots of four antennas, which is twelve correlations. OCCASION_CYCLES counts from
-the start of the first correlation to the last PDP write of the twelfth.
+One correlation takes N = 138·ceil(138/L) + fill cycles from the cycle of corr_start to the cycle of
+corr_done, in which its last PDP word is written. The fill covers the bin-0 read, the six-cycle
+read-to-lane pipeline, the last group's extra broadcasts, the serializer and output rounding and
+the accumulator's read-modify-write. In the RTL it is 21 cycles plus the extra broadcasts. The
+sequencer starts the next correlation of a root in the cycle after corr_done, and the first
+correlation of the next root one cycle later, because it first hands the finished half to the
+detector. A worst-case occasion has three roots of four antennas, which is twelve correlations.
+OCCASION_CYCLES counts from the cycle of the first corr_start to the cycle of the last corr_done,
+both included, so for the worst case it reads 12·(N + 1) + 2.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 20 24 22 24
+   :widths: 8 14 20 10 20 28
 
    * - L
      - ceil(138/L)
-     - Cycles per correlation without fill
-     - Twelve correlations without fill
-     - Fill allowed per correlation under 48,000
+     - Broadcast cycles 138·ceil(138/L)
+     - Fill
+     - N, corr_start to corr_done
+     - OCCASION_CYCLES, worst case
    * - 5
      - 28
      - 3,864
-     - 46,368
-     - 136
+     - 23
+     - 3,887
+     - 46,658
    * - 6
      - 23
      - 3,174
-     - 38,088
-     - 826
+     - 26
+     - 3,200
+     - 38,414
    * - 7
      - 20
      - 2,760
-     - 33,120
-     - 1,240
+     - 25
+     - 2,785
+     - 33,434
 
-The worst-case occasion must finish within 48,000 core cycles at every accepted L. The limit binds
-at L = 5, where it leaves 136 cycles of fill per correlation. The measured figure is given in the
-run record.
+The worst-case occasion must finish within 48,000 core cycles. At the built L = 5 it takes
+12 × 3,888 + 2 = 46,658 cycles, which leaves 1,342 cycles (2.8%) under the limit. The workload run
+of the bench at L = 5 measures the same 46,658 cycles.
 
 The last report must follow the last input bin within 1.5 ms, which is 120,000 core cycles. The
 time runs from the handshake of an occasion's last input beat to the handshake of its ``rpt_last``
-word, with ``rpt_ready`` held high. It is made up of the FIFO crossing (a few cycles), the twelve
-correlations (at most 48,000 cycles) and the detection of the last root with its reports. Detection
-takes a sum pass and up to eight censoring passes over the 139 samples, each followed by a
-multiplication, and then the window scan, about 2,000 cycles at most (an estimate). When occasions
+word, with ``rpt_ready`` held high. It is made up of the FIFO crossing and the three cycles until
+the occasion counts as complete, the twelve correlations (46,658 cycles at L = 5) and the detection
+of the last root with its reports, at most about 2,700 cycles (see `Detector`_). When occasions
 arrive back to back, the last beat of an occasion can be accepted while the previous occasion's
-last root is still being detected, which adds one more detection. The sum stays below
-53,000 cycles (0.66 ms), less than half the limit. The measured figure is given in the run record.
+last root is still being detected, which adds at most one more detection. The sum stays below
+53,000 cycles (0.66 ms), less than half the limit. The workload run of the bench at L = 5 measures
+a worst latency of 0.60 ms.
 
-The testbench's workload run measures both limits and prints them as ``FIGURE occasion_cycles N``
-(read from OCCASION_CYCLES after a three-root occasion) and ``FIGURE latency_ns N`` (worst over the
+The workload run prints both figures as ``FIGURE occasion_cycles N`` (read from OCCASION_CYCLES
+after each three-root occasion, worst over the run) and ``FIGURE latency_ns N`` (worst over the
 run).
 
 
@@ -553,6 +602,32 @@ offset is the smallest o that holds that value. A window is detected when::
 The comparison is strict, and every product is exact (up to 56 bits). For example, at N_CS = 10 a
 root has 13 windows. Window 0 holds bins 0 to 9, window 1 bins 129 to 138 and window 12 bins 19
 to 28, and bins 10 to 18 belong to no window.
+
+A root whose first window has a preamble index of 64 or more is skipped without reading its profile,
+and the summary word still follows the last root. At N_CS = 2, for example, a root has 69 windows,
+so only windows 0 to 63 of root 0 are examined and roots 1 and 2 give no reports.
+
+Level computation
+-----------------
+
+The detector does not multiply each sample. Before each pass it computes one level, and the pass
+keeps x when x <= level::
+
+   level = min(floor(τ * S_{p-1} / (256 * n_{p-1})), 2^32 - 1)
+
+For integers this is exactly the test of `Censoring`_, and the cap changes nothing because no
+sample exceeds 2^32 - 1. The product takes a 40-cycle shift-and-add multiplication and the division
+a 48-cycle division, one quotient bit per cycle, so each level takes 88 cycles. The first pass,
+which forms n_0 and S_0, keeps every sample. For the reference, n·F takes another 40-cycle
+multiplication and a compare with S. The detection level min(floor(α·S_ref/(256·n)), 2^32 - 1) is
+computed in the same way, and a window is detected when its peak is above it.
+
+Windows are handled one at a time. The detector reads the N samples of a window, finds its peak and
+offers its report word, and it reads the next window only after that word has been accepted. A
+root takes at most about 2,700 cycles without report stalls. That is nine passes of 146 cycles (139
+reads, the read latency and the pass decision), eight censoring levels of 88 cycles, 130 cycles for
+the reference and the detection level, and a window scan of N + 6 cycles per window, which is at
+most 512 cycles (64 windows at N_CS = 2).
 
 Relation to the reference documents
 -----------------------------------
@@ -635,8 +710,11 @@ the floorplan with the first synthesized netlist. The outline is fixed at RTL fr
 A row of four macros with a 40 um gap at each end needs 2,179 um, so at 4.4 mm² the core must be at
 least 1.08 times as wide as it is tall. At 1.25 both rows fit with about 210 um to spare at the east
 end, where the detector and register logic meet the east pins, and the logic band between the rows
-is about 1,000 um tall. At 1.5 the band would shrink to about 840 um. The cell area of the first
-synthesized netlist and the resulting outline are given in the run record.
+is about 1,000 um tall. At 1.5 the band would shrink to about 840 um. The table rests on the plan's
+estimate of 38,000 instances. The first synthesis came out larger (see `Lane count`_), so the flow
+computes the outline from the cell area of the synthesized netlist at 45% and an aspect of 1.25. The
+cell area of the first synthesized netlist at L = 5 and the resulting outline are given in the run
+record.
 
 Macro rows
 ----------
@@ -721,18 +799,65 @@ Clock gating and idle power
 
 Every unit that can idle has its own clock gate (``prd_clock_gate``, which wraps
 ``sky130_fd_sc_hd__sdlclkp`` with its test enable on ``scan_en``), placed near the clock root at the
-mouth of the south channel. The sequencer or the unit's request logic drives each enable, and a unit
-clears its output pulses before its gate closes. Each SRAM wrapper gates ``clk0`` with its write
-enable and ``clk1`` with its read enable, and each enable is the OR of every user of that port. The
-PDP macros serve both the accumulator and the detector, and KER serves the transform and the
-root-sequence generator. Synthesis adds gates for registers with an enable inside the units.
+mouth of the south channel. The ten unit gates of ``clk_core`` and their enables are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Gate
+     - Clocks
+     - Enabled by
+   * - ``correlator_gate``
+     - ``prd_correlator``
+     - corr_active, from corr_start to corr_done in either mode
+   * - ``transform_gate``
+     - ``prd_transform``
+     - corr_active
+   * - ``root_gate``
+     - ``prd_root_store`` (RT0, RT1)
+     - corr_active
+   * - ``zc_gate``
+     - ``prd_zc_gen``
+     - zc_active, from zc_start to zc_done
+   * - ``accumulator_gate``
+     - ``prd_accumulator`` (PDP0, PDP1)
+     - corr_active, or a detector read in flight
+   * - ``kernel_gate``
+     - ``prd_kernel_store`` (KER)
+     - corr_active, zc_active, or a twiddle write and the cycle after it
+   * - ``buffer_gate``
+     - ``prd_input_buffer`` (IN0 to IN2)
+     - corr_active, zc_active, or a stream write and the cycle after it
+   * - ``detector_gate``
+     - ``prd_detector``
+     - det_start, or the detector busy
+   * - ``input_gate``
+     - framing logic of ``prd_stream_in``
+     - its own request logic (a FIFO pop, a beat or buffer write in flight, an error pulse, the
+       buffer release)
+   * - ``regs_gate``
+     - ``prd_regs``
+     - its own request logic (a request arriving or being executed, a command pulse, a twiddle
+       write, an error pulse)
+
+The cycle after a twiddle or stream write is included because the store registers the write once
+more at the macro. Each enable stays on through the cycle of its unit's done pulse, so the pulse is
+cleared before the gate closes, and every unit gate is also open while the unit's reset is
+asserted. The word storage of the input FIFO has its own gate on ``clk_stream``, enabled by a push.
+Each SRAM wrapper gates ``clk0`` with its write enable and ``clk1`` with its read enable, and each
+enable is the OR of every user of that port. The PDP macros serve both the accumulator and the
+detector, which is why the accumulator's gate also opens for a detector read, and KER serves the
+transform and the root-sequence generator. Synthesis adds gates for registers with an enable inside
+the units.
 
 At least 90% of the flip-flops must sit behind a clock gate. Between occasions only the sequencer,
 the synchronizers, the FIFO pointers and the clock tree up to the unit gates toggle. Standard-cell
 power in an idle window must be at most 15% of that in a busy window of the sustained workload.
-Both windows come from the testbench's workload run, which prints their limits. Gating near the
-root deepens the clock tree, which works against hold and skew, so hold is checked at ss and ff.
-The measured share of gated flip-flops and the idle power ratio are given in the run record.
+Both windows come from the workload run of the bench, which prints their start and end times.
+Gating near the root deepens the clock tree, which works against hold and skew, so hold is checked
+at ss and ff. The measured share of gated flip-flops and the idle power ratio are given in the run
+record.
 
 
 Scan

@@ -1,6 +1,6 @@
 // Pangani PRACH preamble detector
 module pangani_prd #(
-  parameter int L = 6
+  parameter int L = 5
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,

@@ -1,6 +1,6 @@
 // Rader read sequencer and conjugate root multiplier
 module prd_correlator #(
-  parameter int L = 6
+  parameter int L = 5
 ) (
   input  logic        clk,
   input  logic        rst_n,

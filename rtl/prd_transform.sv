@@ -1,6 +1,6 @@
 // Rader transform engine
 module prd_transform #(
-  parameter int L = 6
+  parameter int L = 5
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,0 +1,115 @@
+#!/usr/bin/env python3
+"""Run an OpenROAD-flow-scripts stage when the content of its inputs changes."""
+
+import argparse
+import glob
+import hashlib
+import os
+import subprocess
+import sys
+
+PROJECT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
+BUILD = os.path.join(PROJECT, "build", "flow")
+RESULTS = os.path.join(BUILD, "results", "sky130hd", "pangani_prd", "base")
+STAMPS = os.path.join(BUILD, "stamps")
+
+CONSTRAINTS = ["constraints/*.sdc", "flow/pangani_prd.sdc"]
+STAGES = {
+    "synth": {
+        "after": None,
+        "inputs": ["flow/config.mk", "flow/synth.tcl", "flow/views.py"] + CONSTRAINTS,
+        "targets": ["clean_synth", "synth"],
+        "result": "1_synth.odb",
+    },
+    "floorplan": {
+        "after": "synth",
+        "inputs": ["flow/config.mk", "flow/floorplan.tcl", "flow/macros.tcl", "flow/tapcell.tcl",
+                   "flow/pdn.tcl", "flow/procs.tcl", "flow/check_floorplan_stage.tcl",
+                   "flow/check_supplies.tcl", "flow/report_timing.tcl"] + CONSTRAINTS,
+        "targets": ["clean_floorplan", "do-floorplan"],
+        "result": "2_floorplan.odb",
+    },
+    "place": {
+        "after": "floorplan",
+        "inputs": ["flow/config.mk", "flow/scan.tcl", "flow/pins.tcl", "flow/padding.tcl",
+                   "flow/procs.tcl", "flow/check_place_stage.tcl", "flow/report_timing.tcl"] + CONSTRAINTS,
+        "targets": ["clean_place", "do-place"],
+        "result": "3_place.odb",
+    },
+}
+
+
+def rtl_files():
+    listed = os.environ.get("RTL_FILES")
+    if listed:
+        return sorted(listed.split())
+    return sorted(glob.glob(os.path.join(PROJECT, "rtl", "*.sv")))
+
+
+def stage_hash(name):
+    stage = STAGES[name]
+    digest = hashlib.sha256(name.encode())
+    if stage["after"]:
+        digest.update(stage_hash(stage["after"]).encode())
+    files = []
+    for pattern in stage["inputs"]:
+        files += sorted(glob.glob(os.path.join(PROJECT, pattern)))
+    if name == "synth":
+        files += rtl_files()
+    for path in files:
+        digest.update(os.path.relpath(path, PROJECT).encode())
+        with open(path, "rb") as handle:
+            digest.update(hashlib.sha256(handle.read()).digest())
+    return digest.hexdigest()
+
+
+def orfs(targets, variables=()):
+    command = ["make", "-C", os.environ["FLOW_HOME"],
+               f"DESIGN_CONFIG={PROJECT}/flow/config.mk", f"WORK_HOME={BUILD}"]
+    subprocess.run(command + list(variables) + targets, check=True)
+
+
+def report_timing(stage):
+    for mode in ("func", "shift"):
+        orfs(["run"], [f"RUN_SCRIPT={PROJECT}/flow/report_timing.tcl",
+                       f"RUN_LOG_NAME_STEM=prd_timing_{stage}_{mode}",
+                       f"PRD_TIMING_ODB={STAGES[stage]['result']}",
+                       f"PRD_TIMING_SDC={PROJECT}/constraints/{mode}.sdc",
+                       f"PRD_TIMING_REPORT=prd_timing_{stage}_{mode}.txt"])
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("stage", choices=STAGES)
+    args = parser.parse_args()
+    stage = STAGES[args.stage]
+
+    if stage["after"]:
+        subprocess.run([sys.executable, __file__, stage["after"]], check=True)
+
+    wanted = stage_hash(args.stage)
+    stamp = os.path.join(STAMPS, args.stage)
+    result = os.path.join(RESULTS, stage["result"])
+    if os.path.exists(result) and os.path.exists(stamp):
+        with open(stamp) as handle:
+            if handle.read().strip() == wanted:
+                print(f"stage: {args.stage} is up to date ({wanted[:12]})")
+                return
+
+    if args.stage == "synth" and not rtl_files():
+        sys.exit("stage: no RTL files found")
+    print(f"stage: running {args.stage} ({wanted[:12]})")
+    if os.path.exists(stamp):
+        os.remove(stamp)
+    orfs(stage["targets"])
+    if not os.path.exists(result):
+        sys.exit(f"stage: {args.stage} left no {result}")
+    if args.stage in ("floorplan", "place"):
+        report_timing(args.stage)
+    os.makedirs(STAMPS, exist_ok=True)
+    with open(stamp, "w") as handle:
+        handle.write(wanted + "\n")
+
+
+if __name__ == "__main__":
+    main()

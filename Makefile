@@ -6,7 +6,20 @@ export TMPDIR = /tmp
 PYTHON ?= python3
 RESULTS = build/flow/results/sky130hd/pangani_prd/base
 
-.PHONY: synth floorplan place check-floorplan early clean views
+.PHONY: ci model-test unit-test function synth floorplan place check-floorplan early clean views
+
+# Checks that every landing runs
+ci: model-test unit-test function place check-floorplan early
+
+model-test:
+	$(PYTHON) tests/model/test_model.py
+
+unit-test:
+	$(PYTHON) tests/unit/run_transform.py
+
+function:
+	signoff run signoff/pangani_prd.toml --only lock,design,bench,mutants -j 8 \
+	  --out build/signoff/function
 
 views:
 	$(PYTHON) flow/views.py --out build/flow/views

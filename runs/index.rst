@@ -1,0 +1,53 @@
+====
+Runs
+====
+
+Every flow run that decided something has a record beside this table. Slacks are at ss
+(1.60 V, 100 C) for setup and at the worse of ss and ff for hold, in ``func`` unless marked, with
+OCV, uncertainty, scan flops and clock gates in. Before the clock tree the clocks are ideal.
+Area is the standard-cell area of the database at that stage, taps and repair buffers included,
+without the 1,525,700 um2 of the eight macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - L
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`01-first-synthesis`
+     - RTL before c5e0e99
+     - 6
+     - global placement
+     - 0.00 (worst +2.32)
+     - 0
+     - +0.13
+     - not routed
+     - not routed
+     - 489,159
+   * - :doc:`02-lane-count`
+     - RTL 6d3bad5, flow 6e62e1c
+     - 5
+     - detailed placement
+     - 0.00 (worst +3.04), shift +6.73
+     - 0, shift 0
+     - +0.12, shift +0.13
+     - not routed
+     - not routed
+     - 475,253
+   * - :doc:`03-trial-clock-tree`
+     - RTL 6d3bad5, flow 6e62e1c
+     - 5
+     - clock tree (stopped in hold repair)
+     - not judged
+     - not judged
+     - -2.96 (stock SDC, not sourced again)
+     - not reached
+     - not reached
+     - not recorded

@@ -7,6 +7,7 @@ module pangani_prd_tb;
   localparam int CFG_DEPTH = 512;
   localparam int IN_DEPTH = 16 * OCCASION_BEATS + 1;
   localparam int EXP_DEPTH = 4096;
+  localparam int OCC_DEPTH = 256;
   localparam int MAX_OCCASIONS = 16;
   localparam int REG_TIMEOUT_CYCLES = 400;
   localparam int ERROR_LIMIT = 10;
@@ -190,7 +191,9 @@ module pangani_prd_tb;
   logic [39:0] cfg_mem [0:CFG_DEPTH - 1];
   logic [34:0] in_mem [0:IN_DEPTH - 1];
   logic [32:0] exp_mem [0:EXP_DEPTH - 1];
+  logic [47:0] occ_mem [0:OCC_DEPTH - 1];
   int cfg_count = 0;
+  int occ_count = 0;
   int case_occasions = 0;
   int exp_first [0:MAX_OCCASIONS - 1];
   int exp_length [0:MAX_OCCASIONS - 1];
@@ -204,6 +207,7 @@ module pangani_prd_tb;
     for (int i = 0; i < CFG_DEPTH; i++) cfg_mem[i] = '0;
     for (int i = 0; i < IN_DEPTH; i++) in_mem[i] = '0;
     for (int i = 0; i < EXP_DEPTH; i++) exp_mem[i] = '0;
+    occ_count = 0;
     $readmemh({"tests/cases/", name, ".cfg.hex"}, cfg_mem);
     $readmemh({"tests/cases/", name, ".in.hex"}, in_mem);
     $readmemh({"tests/cases/", name, ".exp.hex"}, exp_mem);
@@ -258,6 +262,25 @@ module pangani_prd_tb;
     end
     $display("%0.1f ns: case %s: %0d register writes, %0d occasions, %0d report words",
              $realtime, name, cfg_count, case_occasions, exp_count);
+  endtask
+
+  // Load the register writes that a case makes before each occasion
+  task automatic load_occasion_settings();
+    for (int i = 0; i < OCC_DEPTH; i++) occ_mem[i] = '0;
+    $readmemh({"tests/cases/", case_name, ".occ.hex"}, occ_mem);
+    occ_count = int'(occ_mem[0]);
+    if (occ_count == 0 || occ_count >= OCC_DEPTH) begin
+      bench_fatal($sformatf("case %s: occasion settings count %0d out of range", case_name, occ_count));
+      return;
+    end
+    for (int i = 1; i <= occ_count; i++) begin
+      if (int'(occ_mem[i][47:40]) >= case_occasions || occ_mem[i][39:32] < ADDR_N_CS
+          || occ_mem[i][39:32] > ADDR_PDP_SHIFT) begin
+        bench_fatal($sformatf("case %s: occasion setting %0d is %012h", case_name, i, occ_mem[i]));
+        return;
+      end
+    end
+    $display("%0.1f ns: case %s: %0d register writes between occasions", $realtime, case_name, occ_count);
   endtask
 
   // Value that the case writes to a register, or -1
@@ -696,7 +719,7 @@ module pangani_prd_tb;
     report_random = next_random(seed ^ 32'h2222_2222);
     host_random = next_random(seed ^ 32'h3333_3333);
     if (!$value$plusargs("watchdog_us=%f", watchdog_us)) begin
-      watchdog_us = 6000.0;
+      watchdog_us = (test_name == "ncs") ? 12000.0 : 6000.0;
     end
     $display("pangani_prd_tb: test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period_ns);
 

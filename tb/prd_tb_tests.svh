@@ -11,11 +11,41 @@
     wait_reports(OCCASION_TIMEOUT * case_occasions);
   endtask
 
+  // Write ones to bits 11:8 of other addresses, which must leave the sticky bits alone
+  task automatic sticky_other_writes(input logic [31:0] wanted, input string what);
+    reg_write(ADDR_CONTROL, 32'hFFFF_FFFE);
+    reg_write(ADDR_ID, 32'hFFFF_FFFF);
+    reg_write(ADDR_N_CS, shadow[ADDR_N_CS] | STATUS_STICKY);
+    reg_write(8'hE7, STATUS_STICKY);
+    status_expect(wanted, STATUS_STICKY, {what, ", after writes of bits 11:8 to other registers"});
+  endtask
+
   task automatic expect_sticky(input logic [31:0] wanted, input string what);
     status_expect(wanted, STATUS_STICKY, what);
     if (wanted != 0) begin
+      sticky_other_writes(wanted, what);
       reg_write(ADDR_STATUS, wanted);
       status_expect(32'd0, STATUS_STICKY, {what, ", after clearing"});
+    end
+  endtask
+
+  // Run the occasions of a case one at a time, each after its own register writes
+  task automatic run_case_settings();
+    load_occasion_settings();
+    if (occ_count == 0) begin
+      return;
+    end
+    for (int k = 0; k < case_occasions; k++) begin
+      for (int i = 1; i <= occ_count; i++) begin
+        if (int'(occ_mem[i][47:40]) == k) begin
+          reg_write(occ_mem[i][39:32], occ_mem[i][31:0]);
+        end
+      end
+      phase($sformatf("%s: occasion %0d with N_CS %0d, CENSOR_FACTOR %04h, DETECT_FACTOR %04h, NOISE_FLOOR %08h",
+                      case_name, k, shadow[ADDR_N_CS], shadow[ADDR_CENSOR_FACTOR], shadow[ADDR_DETECT_FACTOR],
+                      shadow[ADDR_NOISE_FLOOR]));
+      queue_occasion(k);
+      wait_reports(OCCASION_TIMEOUT);
     end
   endtask
 
@@ -132,6 +162,29 @@
     end
   endtask
 
+  // Hold reg_req for a while after the acknowledge, which must stay high with its data
+  task automatic held_access(input logic we, input logic [7:0] addr, input logic [31:0] wdata,
+                             input logic [31:0] wanted, input int hold_cycles);
+    logic [31:0] data;
+    reg_sync();
+    reg_start(we, addr, wdata);
+    reg_wait_ack(1'b1);
+    data = reg_rdata;
+    if (!we && data !== wanted) begin
+      bench_error($sformatf("held read of %02h returned %08h, expected %08h", addr, data, wanted));
+    end
+    for (int cycle = 0; cycle < hold_cycles; cycle++) begin
+      @(negedge clk_reg);
+      if (reg_ack !== 1'b1 || (!we && reg_rdata !== data)) begin
+        bench_error($sformatf("request to %02h held %0d cycles: reg_ack %0d, reg_rdata %08h",
+                              addr, cycle + 1, reg_ack, reg_rdata));
+        break;
+      end
+    end
+    reg_release();
+    reg_wait_ack(1'b0);
+  endtask
+
   task automatic test_registers();
     int accepted;
     logic [31:0] status;
@@ -154,6 +207,13 @@
     foreach (unlisted[i]) begin
       reg_expect(unlisted[i], 32'd0, "unlisted address");
     end
+
+    phase("registers: requests held after the acknowledge");
+    held_access(1'b0, ADDR_ID, 32'd0, ID_VALUE, 16);
+    held_access(1'b1, ADDR_ROOT_U1, 32'd93, 32'd0, 12);
+    held_access(1'b0, ADDR_ROOT_U1, 32'd0, 32'd93, 20);
+    held_access(1'b1, ADDR_ROOT_U1, 32'd1, 32'd0, 3);
+    held_access(1'b0, ADDR_DETECT_FACTOR, 32'd0, shadow[ADDR_DETECT_FACTOR], 9);
 
     phase("registers: stored-value rules");
     foreach (STORED_RULES[i]) begin
@@ -202,6 +262,7 @@
     status_expect(32'h0000_0002, 32'h0000_0F03, "refused cleared during a configure command");
     reg_write(8'd17, 32'h0000_0000);
     status_expect(32'h0000_0802, 32'h0000_0F03, "TWIDDLE write during a configure command");
+    sticky_other_writes(32'h0000_0800, "refused during a configure command");
     reg_write(ADDR_STATUS, 32'h0000_07FF);
     status_expect(32'h0000_0800, 32'h0000_0F00, "refused kept by a write of zero");
     reg_write(ADDR_STATUS, 32'h0000_0800);
@@ -482,6 +543,32 @@
       pending_request_trial(trial, 8.0 * real'(trial) + 0.3 * real'(seed % 7) + 0.4, trial % 3 != 2);
     end
     check_reset_values("register after the pending-request trials");
+
+    // test_mode only changes while every reset is released, when both inputs of each bypass are high
+    phase("resets in test mode, which bypasses the reset synchronizers");
+    reg_write(ADDR_ROOT_U1, 32'd77);
+    reg_write(ADDR_PDP_SHIFT, 32'd9);
+    test_mode = 1'b1;
+    wait_core(3);
+    #(0.4 * real'(seed % 23) + 1.3);
+    core_reset_assert();
+    #17.0;
+    rst_core_n = 1'b1;
+    check_reset_values("register after a core reset in test mode");
+    reg_write(ADDR_ROOT_U2, 32'd55);
+    reg_sync();
+    #11.0;
+    rst_reg_n = 1'b0;
+    #9.0;
+    rst_reg_n = 1'b1;
+    reg_expect(ADDR_ROOT_U2, 32'd55, "register after a register-port reset in test mode");
+    reg_expect(ADDR_ID, ID_VALUE, "ID after a register-port reset in test mode");
+
+    // Leave test mode once every synchronizer has released
+    repeat (4) @(posedge clk_reg);
+    test_mode = 1'b0;
+    wait_core(4);
+    reg_expect(ADDR_ROOT_U2, 32'd55, "register after leaving test mode");
   endtask
 
   // Register-port reset
@@ -637,6 +724,10 @@
   task automatic test_roots();
     configure_case("roots_1_25_138");
     run_case_occasions();
+
+    // Outputs of every lane on a rounding boundary of y
+    configure_case("rounding");
+    run_case_occasions();
   endtask
 
   task automatic test_ncs();
@@ -656,6 +747,10 @@
     run_configure();
     queue_occasion(0);
     wait_reports(OCCASION_TIMEOUT);
+
+    // The other N_CS values, an emptied censoring set and a saturated detection level
+    configure_case("settings");
+    run_case_settings();
   endtask
 
   // Report back-pressure
@@ -682,5 +777,7 @@
     wait_reports(3 * OCCASION_TIMEOUT);
     report_ready_pct = 100;
     configure_case("saturate_table");
+    run_case_occasions();
+    configure_case("saturate_negative");
     run_case_occasions();
   endtask

@@ -2,7 +2,8 @@
 Runs
 ====
 
-Every flow run that decided something has a record beside this table. Slacks are at ss
+Every flow run that decided something has a record beside this table. Runs of the function checks
+(:doc:`04-mutants-coverage`) are recorded beside them but have no row. Slacks are at ss
 (1.60 V, 100 C) for setup and at the worse of ss and ff for hold, in ``func`` unless marked, with
 OCV, uncertainty, scan flops and clock gates in. Before the clock tree the clocks are ideal.
 Area is the standard-cell area of the database at that stage, taps and repair buffers included,

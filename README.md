@@ -16,7 +16,8 @@ tree, routing and the full sign-off run are still open.
 
 ## Targets and results
 
-Figures are from commit 6e62e1c (RTL of 6d3bad5, L = 5) unless the row says otherwise.
+Flow figures are from the RTL of commit 6d3bad5 with the flow of commit 6e62e1c (L = 5), and
+bench figures from commit 79e8943, unless the row says otherwise.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
@@ -26,8 +27,10 @@ Figures are from commit 6e62e1c (RTL of 6d3bad5, L = 5) unless the row says othe
 | Instances | estimate 38,000 at L = 6; ceiling 76,000 | 52,958 at L = 5 (58,616 at L = 6) | runs 01, 02 |
 | Lane count | 5 to 7 | 5, nearest the estimate | run 01 |
 | Macros | at most ten; 512x32 withdrawn | eight 256x32, none of the withdrawn macro | flow |
-| Worst occasion | 48,000 cycles | 46,658 cycles | bench `test=workload` at L = 5 |
-| Last input to last report | 1.5 ms | 595,346 ns | bench `test=workload` at L = 5 |
+| Worst occasion | 48,000 cycles | 46,658 cycles | bench `test=workload`, commit 79e8943 (run 04) |
+| Last input to last report | 1.5 ms | 595,346 ns | bench `test=workload`, commit 79e8943 (run 04) |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | run 04 |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.9% of branches | run 04 |
 | Read-to-lane latency | six cycles | six cycles by construction; own measuring script open | doc/plan.rst |
 | Utilization, aspect | 45%, 1 to 1.5 | 45.0% at the floorplan, 47% placed; 1.25 | run 02 |
 | Outline | rectangle | die 2,332.2 x 1,871.4 um, core 2,312.0 x 1,849.6 um | run 02 |
@@ -42,12 +45,13 @@ Figures are from commit 6e62e1c (RTL of 6d3bad5, L = 5) unless the row says othe
 ## Closed and open
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`, `doc/design_review.rst`), the
-bit-accurate model with its vectors, the full RTL, the self-checking bench (12 runs, all passing),
+bit-accurate model with its vectors, the full RTL, the self-checking bench (12 runs, all passing,
+with the mutant and coverage bars met),
 the transform unit test at L = 5, 6 and 7, constraints for `func` and `shift`, and the flow through
 detailed placement with placed timing met in both modes.
 
-Open: see `signoff/pending`. The clock tree, routing, GDS and the full sign-off run; mutant and
-coverage bars; the project's own scripts for the scan shift simulation, the four-state reset check,
+Open: see `signoff/pending`. The clock tree, routing, GDS and the full sign-off run; the
+project's own scripts for the scan shift simulation, the four-state reset check,
 the idle-power ratio, read-to-lane latency, skew and insertion delay; the hand-off views; RTL freeze.
 
 ## Using the repository

@@ -47,3 +47,12 @@ and routing was not yet tried, so congestion at the macro faces is unchecked.
 .. image:: placed.png
 
 Not checked in this run: clock tree, routing, parasitics, power, IR drop.
+
+Repeat from a clean clone
+-------------------------
+
+``make place check-floorplan early`` on a fresh clone of commit c69f1a0 (same RTL and flow) gave the
+same figures to the last digit (func +3.04 ns setup and +0.12 ns hold, shift +6.73 ns and
++0.13 ns), 70 of 70 floorplan and scan checks, and SIGNOFF PARTIAL from the early run with lock not
+applicable outside the project's checkout, and sdc, constrained, exceptions and placement passing.
+The three stages took 37 minutes on eight threads.

@@ -19,6 +19,7 @@ export SDC_FILE = $(PRD_FLOW_DIR)/pangani_prd.sdc
 export PRD_CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
 export NUM_CORES ?= 8
 export OR_SEED = 2718
+export SKIP_REPORT_METRICS = 1
 
 # SRAM views: run-time copies from flow/views.py
 export ADDITIONAL_LEFS = $(VIEWS_DIR)/$(SRAM).lef
@@ -30,43 +31,14 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PDK_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(PDK_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 
-# Synthesis
-export SYNTH_SCRIPT = $(PRD_FLOW_DIR)/synth.tcl
-export SYNTH_HIERARCHICAL = 0
-export SYNTH_ARGS = -noabc
-export ABC_AREA = 1
-export ADDER_MAP_FILE =
-export PRD_CLOCK_GATE_MIN_FLOPS = 4
-export DONT_USE_CELLS = sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
-
-# Floorplan
-export PRD_UTILIZATION = 45
-export PRD_ASPECT = 1.25
-export PRE_FLOORPLAN_TCL = $(PRD_FLOW_DIR)/floorplan.tcl
-export POST_FLOORPLAN_TCL = $(PRD_FLOW_DIR)/check_floorplan_stage.tcl
-export MACRO_PLACEMENT_TCL = $(PRD_FLOW_DIR)/macros.tcl
-export TAPCELL_TCL = $(PRD_FLOW_DIR)/tapcell.tcl
-export PDN_TCL = $(PRD_FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL = $(PRD_FLOW_DIR)/check_supplies.tcl
-export MACRO_PLACE_HALO = 10 10
-
-# Pin edges
-export PRD_PINS_WEST = s_axis_* clk_stream rst_stream_n
-export PRD_PINS_EAST = rpt_* reg_* clk_reg rst_reg_n
-export PRD_PINS_SOUTH = clk_core rst_core_n scan_en test_mode scan_in* scan_out*
-
-# Placement
-export PLACE_DENSITY = 0.55
-export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 0
-export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PRD_FLOW_DIR)/scan.tcl
-export PRE_IO_PLACEMENT_TCL = $(PRD_FLOW_DIR)/pins.tcl
-export PRE_DETAIL_PLACE_TCL = $(PRD_FLOW_DIR)/padding.tcl
-export POST_DETAIL_PLACE_TCL = $(PRD_FLOW_DIR)/check_place_stage.tcl
-export IO_PLACER_H = met3
-export IO_PLACER_V = met2
-
 # Routing layers
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
+
+# Stage settings
+include $(PRD_FLOW_DIR)/synth.mk
+include $(PRD_FLOW_DIR)/floorplan.mk
+include $(PRD_FLOW_DIR)/place.mk
+include $(PRD_FLOW_DIR)/cts.mk
+include $(PRD_FLOW_DIR)/route.mk
+include $(PRD_FLOW_DIR)/finish.mk

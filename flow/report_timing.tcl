@@ -3,6 +3,11 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(PRD_TIMING_ODB)
+
+# Count port budgets from the built tree once there is one
+if {$::env(PRD_CLOCK_TREE_BUILT)} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(PRD_TIMING_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 

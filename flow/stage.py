@@ -17,13 +17,13 @@ CONSTRAINTS = ["constraints/*.sdc", "flow/pangani_prd.sdc"]
 STAGES = {
     "synth": {
         "after": None,
-        "inputs": ["flow/config.mk", "flow/synth.tcl", "flow/views.py"] + CONSTRAINTS,
+        "inputs": ["flow/config.mk", "flow/synth.mk", "flow/synth.tcl", "flow/views.py"] + CONSTRAINTS,
         "targets": ["clean_synth", "synth"],
         "result": "1_synth.odb",
     },
     "floorplan": {
         "after": "synth",
-        "inputs": ["flow/config.mk", "flow/floorplan.tcl", "flow/macros.tcl", "flow/tapcell.tcl",
+        "inputs": ["flow/floorplan.mk", "flow/floorplan.tcl", "flow/macros.tcl", "flow/tapcell.tcl",
                    "flow/pdn.tcl", "flow/procs.tcl", "flow/check_floorplan_stage.tcl",
                    "flow/check_supplies.tcl", "flow/report_timing.tcl"] + CONSTRAINTS,
         "targets": ["clean_floorplan", "do-floorplan"],
@@ -31,12 +31,37 @@ STAGES = {
     },
     "place": {
         "after": "floorplan",
-        "inputs": ["flow/config.mk", "flow/scan.tcl", "flow/pins.tcl", "flow/padding.tcl",
+        "inputs": ["flow/place.mk", "flow/scan.tcl", "flow/pins.tcl", "flow/padding.tcl",
                    "flow/procs.tcl", "flow/check_place_stage.tcl", "flow/report_timing.tcl"] + CONSTRAINTS,
         "targets": ["clean_place", "do-place"],
         "result": "3_place.odb",
     },
+    "cts": {
+        "after": "place",
+        "inputs": ["flow/cts.mk", "flow/cts_pre.tcl", "flow/cts_post.tcl", "flow/padding.tcl"],
+        "targets": ["clean_cts", "do-cts"],
+        "result": "4_cts.odb",
+    },
+    "grt": {
+        "after": "cts",
+        "inputs": ["flow/route.mk", "flow/grt_pre.tcl", "flow/grt_post.tcl"],
+        "targets": ["clean_route", "do-grt"],
+        "result": "5_1_grt.odb",
+    },
+    "route": {
+        "after": "grt",
+        "inputs": [],
+        "targets": ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"],
+        "result": "5_route.odb",
+    },
+    "finish": {
+        "after": "route",
+        "inputs": ["flow/finish.mk"],
+        "targets": ["clean_finish", "do-finish", "do-gds"],
+        "result": "6_final.gds",
+    },
 }
+TIMED = ("floorplan", "place", "cts", "grt")
 
 
 def rtl_files():
@@ -75,7 +100,8 @@ def report_timing(stage):
                        f"RUN_LOG_NAME_STEM=prd_timing_{stage}_{mode}",
                        f"PRD_TIMING_ODB={STAGES[stage]['result']}",
                        f"PRD_TIMING_SDC={PROJECT}/constraints/{mode}.sdc",
-                       f"PRD_TIMING_REPORT=prd_timing_{stage}_{mode}.txt"])
+                       f"PRD_TIMING_REPORT=prd_timing_{stage}_{mode}.txt",
+                       f"PRD_CLOCK_TREE_BUILT={int(stage not in ('floorplan', 'place'))}"])
 
 
 def main():
@@ -104,7 +130,7 @@ def main():
     orfs(stage["targets"])
     if not os.path.exists(result):
         sys.exit(f"stage: {args.stage} left no {result}")
-    if args.stage in ("floorplan", "place"):
+    if args.stage in TIMED:
         report_timing(args.stage)
     os.makedirs(STAMPS, exist_ok=True)
     with open(stamp, "w") as handle:

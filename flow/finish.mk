@@ -1,0 +1,4 @@
+# Pangani-PRD finishing settings
+
+# Metal fill
+export USE_FILL = 1

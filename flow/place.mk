@@ -1,0 +1,13 @@
+# Pangani-PRD placement settings
+
+# Placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PRD_FLOW_DIR)/scan.tcl
+export PRE_IO_PLACEMENT_TCL = $(PRD_FLOW_DIR)/pins.tcl
+export PRE_DETAIL_PLACE_TCL = $(PRD_FLOW_DIR)/padding.tcl
+export POST_DETAIL_PLACE_TCL = $(PRD_FLOW_DIR)/check_place_stage.tcl
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2

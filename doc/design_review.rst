@@ -100,8 +100,11 @@ to the architecture is reviewed in the same way.
        ``reg_ack`` rise 50 ns later, inside the reset, acknowledging a write that the reset had
        erased.
      - medium
-     - The core's reset state is synchronized into ``clk_reg``, no acknowledge is given while the
-       core is in reset, and a pending request is executed once after the reset.
+     - The core's reset state is synchronized into ``clk_reg``, and a pending request is executed
+       once after the reset. Since DR-14 the port applies that state only synchronously, so an
+       access that the core executed just before the reset can still be acknowledged within three
+       ``clk_reg`` edges of ``rst_core_n`` falling (it took effect once and the reset then cleared
+       it). From the third edge on, no acknowledge rises until the core is out of reset.
      - ``test=reset_core``: core reset with a request pending and with done between the
        synchronizer stages, then an access in the first cycle after the reset ends
    * - DR-10
@@ -118,3 +121,84 @@ to the architecture is reviewed in the same way.
      - A ``clk_reg`` output register takes the read data on the edge where done is first seen, and
        ``reg_ack`` rises from the same edge.
      - sign-off timing of ``reg_rdata`` in ``func`` (output budget met)
+
+Second review
+-------------
+
+A second reading of the plan against the requirements worked six more cases through the ports,
+the occasion schedule and the resets. Each held for the plan as written. Four were already closed
+by rules of the specification, and two (DR-14 and DR-17) needed a change of the register port and
+the input path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-12
+     - Four good blocks arrive before any configure command. The plan gives a complete occasion
+       with invalid spectra no state, so it either blocks the configure command forever or lets
+       the next antenna-0 block overwrite it.
+     - high
+     - Such an occasion is waiting (STATUS bit 3), not active. The core pops no FIFO word, so
+       ``s_axis_tready`` falls once the FIFO fills. Twiddle writes and configure commands are
+       accepted, and the occasion starts when roots_valid is set. A root write that clears
+       roots_valid before the fourth block ends leaves the occasion waiting.
+     - ``test=busy_writes``: four blocks before any configure command, a root write during
+       antenna 2's block, and a stream reset while an occasion waits, each checked against the
+       model
+   * - DR-13
+     - A root index written while a configure command runs is accepted, and the command's
+       completion marks spectra valid that were computed for the old index.
+     - high
+     - The command takes the root count and indices at its start and activates that copy. A
+       twiddle or root write accepted during the command keeps roots_valid clear until a later
+       command completes.
+     - ``test=registers``: ROOT_COUNT raised from 1 to 3 and ROOT_U0 written during a command,
+       then an occasion that must wait, then a second command
+   * - DR-14
+     - A stream reset asserted just before a ``clk_core`` edge clears the core's beat index and
+       completion state asynchronously while the sequencer samples them, and a core reset
+       changes the register port's state at an arbitrary point of ``clk_reg``.
+     - high
+     - A reset reaches another clock domain only as a synchronized level that the logic there
+       applies as a synchronous clear. After either reset the two sides of the input FIFO clear
+       in turn through a request and acknowledge handshake, and the stream side stays stalled
+       until the core side has cleared. Registers that another domain samples (request fields,
+       core read data, FIFO write pointer) have no asynchronous reset.
+     - ``test=reset_stream``: stream resets at four core phases while correlating and at 0, 23,
+       61 and 118 ns after the edge that writes an occasion's last beat. ``test=reset_core``: a
+       core reset in mid-block. The sign-off crossings check on the final netlist
+   * - DR-15
+     - With two roots, occasion A's last root is detected from PDP1 while its reports are held,
+       and occasion B starts in PDP0 with new N_CS and factors, which would then apply to A's
+       remaining windows.
+     - medium
+     - The settings are copied at the start of an occasion, and the sequencer starts the next
+       occasion only once the previous one's summary word is accepted, so one copy serves both
+       accumulation and detection of an occasion.
+     - ``test=backpressure``: occasions with N_CS 15 and then 12, with the reports held from
+       A's first and second words
+   * - DR-16
+     - The plan names windows and offsets but not where window v starts. Read as bins v·N_CS
+       onward, a preamble of shift v·N_CS with delay d (peak at bin (d - v·N_CS) mod 139) is
+       reported as the wrong preamble.
+     - high
+     - Window v holds bins (139 - v·N_CS + o) mod 139 for o = 0 to N_CS - 1, so the peak lies at
+       offset d of window v. The model uses the same mapping.
+     - ``test=roots`` with the ``cyclic_shift`` case, generated from x_u((n + v·N_CS) mod 139)
+       with a delay; ``tests/model``
+   * - DR-17
+     - An acknowledged write is followed by a core reset while ``reg_req`` is still high. The
+       plan drops ``reg_ack`` and executes the held request again after the reset, so the
+       access runs twice.
+     - medium
+     - Once ``reg_ack`` has risen it stays high until ``reg_req`` falls, also through a core
+       reset, and the access is never repeated. A request that the core had not executed when
+       the reset came is executed once after it.
+     - ``test=reset_core``: an acknowledged write and a configure command held across a core
+       reset, and a request raised during the reset

@@ -338,8 +338,9 @@ third edge after ``reg_ack`` rose.
 
 ``reg_rdata`` changes only on the edge at which ``reg_ack`` rises, and holds its value until the
 next access is acknowledged. After a write it is 0. Every request is acknowledged, including a
-refused write and an access to an unlisted address. While the core is in reset the block gives no
-acknowledge.
+refused write and an access to an unlisted address. The register port learns of a core reset
+through a synchronizer, and from the third ``clk_reg`` edge after ``rst_core_n`` falls it raises no
+acknowledge until the core is out of reset.
 
 Register map
 ------------
@@ -525,12 +526,12 @@ The specification lists what a reset of each domain clears. At the ports you see
      - After it ends
    * - ``rst_core_n``
      - ``s_axis_tready`` and ``rpt_valid`` are low, and a report word not yet accepted is lost with
-       the rest of its occasion. No request is acknowledged, and ``reg_ack`` falls at once if it
-       was high.
+       the rest of its occasion. An acknowledge that has risen stays high until you drop
+       ``reg_req``, and the access is not executed again.
      - Registers hold their reset values and roots_valid is 0. The twiddle table is kept, so a
-       configure command is enough. A request whose ``reg_req`` is still high is executed once
-       after the reset and acknowledged. If it had already been acknowledged before the reset, you
-       see a second acknowledge for it. The first block must carry tag 0.
+       configure command is enough. A request not yet acknowledged when the register port sees
+       the reset is executed once after it and then acknowledged. The first block must carry
+       tag 0.
    * - ``rst_stream_n``
      - ``s_axis_tready`` is low, and the partial occasion and the FIFO contents are discarded
        without an error bit. A complete occasion continues, and the report and register ports are
@@ -544,11 +545,20 @@ The specification lists what a reset of each domain clears. At the ports you see
        acknowledged in the usual way.
 
 Each reset is released through a two-flop synchronizer, so the logic behind it leaves reset on the
-second edge of its own clock after the reset input rises. The core side of the input path leaves
-reset on the second ``clk_core`` edge after both ``rst_stream_n`` and ``rst_core_n`` are high, the
-stream side two ``clk_stream`` edges after that, and ``s_axis_tready`` rises on the next
-``clk_stream`` edge. The register port sees the core leave reset two ``clk_reg`` edges after the
-core does, and only then passes a request to it.
+second edge of its own clock after the reset input rises. A reset reaches the logic of another
+clock domain only as a synchronized level, which that logic applies as a synchronous clear. A
+stream reset therefore clears the core side of the input path about four ``clk_core`` cycles after
+``rst_stream_n`` falls, and a beat already in the FIFO may still be taken in that time. After either
+reset the two sides of the input FIFO clear in turn through a request and acknowledge handshake,
+and ``s_axis_tready`` rises only when both have cleared, about ten ``clk_stream`` cycles after the
+later reset ends. The register port sees the core enter and leave reset two ``clk_reg`` edges
+after the core does, and only then passes a request to it.
+
+An access that the core executed just before a core reset can still be acknowledged on the first
+three ``clk_reg`` edges after ``rst_core_n`` falls (the design acknowledges on the first two at
+most). A read acknowledged this way returns the value from before the reset, and a
+write acknowledged this way was executed and then cleared by the reset, so you should read back a
+register written within about 150 ns of a core reset.
 
 A source that raises ``s_axis_tvalid`` or ``reg_req`` in the first cycle after a reset ends simply
 waits for the handshake, and the transfer completes once the logic behind the port is out of reset.

@@ -250,10 +250,16 @@ Crossings
        edge where done is first seen, and ``reg_ack`` rises from that edge.
    * - reset of another domain
      - stream, core, register port
-     - The core side of the input path is reset by the AND of the core's synchronized reset and a
-       ``clk_core`` synchronizer of ``rst_stream_n``. The stream side takes that reset through a
-       ``clk_stream`` synchronizer, so it leaves reset two ``clk_stream`` edges after the core side.
-       The core's reset state reaches ``clk_reg`` through a reset synchronizer.
+     - ``rst_stream_n`` sets a ``clk_core`` reset synchronizer, whose output passes a two-flop
+       synchronizer and then clears the core side of the input path synchronously. After either
+       reset the core side holds a clear request, which the stream side takes through a two-flop
+       synchronizer. The stream side clears its write pointer, answers with an acknowledge through
+       a ``clk_core`` synchronizer, and stays stalled until the request falls, so that neither FIFO
+       pointer moves while the other side runs. The stream side itself is reset by either reset, so
+       that ``s_axis_tready`` falls at once. The core's reset state reaches ``clk_reg`` through a
+       reset synchronizer and a two-flop synchronizer, and the register port uses it only as a
+       synchronous level. Data registers that another domain samples (the request fields, the core
+       read data, the FIFO write pointer) have no asynchronous reset.
 
 Resets
 ------
@@ -666,7 +672,8 @@ Random Access Preamble Detector for LTE Uplink Receiver", section 4 (Hardware De
 PRACH Receiver). Window 0 starts at bin 0, each further window lies N_CS bins to the left of the
 previous one, cyclically, and the unused bins lie between the last window and the first. As there,
 the preamble index counts windows across the roots and the timing offset is the position of the
-peak in its window. This block serves only the unrestricted set, so it has no restricted-set PDP
+peak in its window. A preamble x_u((n + v·N_CS) mod 139) received with a delay of d samples (d below
+N_CS) peaks at bin (d - v·N_CS) mod 139, which is offset d of window v. This block serves only the unrestricted set, so it has no restricted-set PDP
 combining. It detects on the stored PDP after the four antennas are summed, while the next root is
 accumulated, and not on the transform output as it streams. Its threshold comes from the censored
 reference instead of a preset value.

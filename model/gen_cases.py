@@ -41,8 +41,9 @@ class Preamble:
 
 class Occasion:
     def __init__(self, preambles=(), noise_rms=NOISE_RMS, full_scale_noise=False, stress=None,
-                 settings=(), boundary=None, reported=True):
+                 settings=(), boundary=None, reported=True, cyclic_shift=False):
         self.preambles = list(preambles)
+        self.cyclic_shift = cyclic_shift
         self.noise_rms = noise_rms
         self.full_scale_noise = full_scale_noise
         self.stress = stress
@@ -74,6 +75,15 @@ def root_response(root):
     return numpy.fft.fft(sequence) / math.sqrt(model.POINTS)
 
 
+def shifted_response(root, n_cs, window, delay):
+    """Return the subcarriers of x_u((n + v*N_CS) mod 139), delayed cyclically by delay samples."""
+    n = numpy.arange(model.POINTS)
+    shifted = (n + window * n_cs) % model.POINTS
+    sequence = numpy.exp(-1j * math.pi * root * shifted * (shifted + 1) / model.POINTS)
+    received = sequence[(n - delay) % model.POINTS]
+    return numpy.fft.fft(received) / math.sqrt(model.POINTS)
+
+
 def received_bins(rng, roots, n_cs, occasion):
     """Return four blocks of 139 quantized (I, Q) bins."""
     k = numpy.arange(model.POINTS)
@@ -81,12 +91,16 @@ def received_bins(rng, roots, n_cs, occasion):
 
     # Add each preamble with its own channel
     for preamble in occasion.preambles:
-        delay = (preamble.offset - preamble.window * n_cs) % model.POINTS
-        ramp = numpy.exp(-2j * math.pi * k * delay / model.POINTS)
+        if occasion.cyclic_shift:
+            response = shifted_response(roots[preamble.slot], n_cs, preamble.window, preamble.offset)
+        else:
+            delay = (preamble.offset - preamble.window * n_cs) % model.POINTS
+            ramp = numpy.exp(-2j * math.pi * k * delay / model.POINTS)
+            response = root_response(roots[preamble.slot]) * ramp
         amplitude = occasion.noise_rms * 10.0 ** (preamble.snr_db / 20.0)
         for antenna in range(model.ANTENNAS):
             gain = rng.uniform(0.6, 1.2) * numpy.exp(2j * math.pi * rng.uniform())
-            bins[antenna] += amplitude * gain * root_response(roots[preamble.slot]) * ramp
+            bins[antenna] += amplitude * gain * response
 
     # Add complex Gaussian noise
     if occasion.full_scale_noise:
@@ -329,6 +343,11 @@ def case_list():
             Occasion(boundary=1),
             Occasion(boundary=-1),
         ], pdp_shift=0, exact=False),
+        Case("cyclic_shift", (7, 71), 15, [
+            Occasion([Preamble(0, 1, 3, -5), Preamble(0, 4, 0, -5), Preamble(1, 5, 9, -5),
+                      Preamble(1, 8, 14, -5)], cyclic_shift=True),
+        ]),
+        Case("held_settings", (25, 62), 15, held_settings_occasions()),
     ]
 
 
@@ -358,6 +377,19 @@ def settings_occasions():
     occasions.append(Occasion([Preamble(0, 7, 1, 3)], reported=False,
                               settings=occasion_settings(6, alpha=0x0200, floor=0x8000_0000)))
     return occasions
+
+
+def held_settings_occasions():
+    # Occasion 1 streams in while the reports of occasion 0 are held, and its
+    # writes come before they are released; the index of every report
+    # depends on N_CS, and root 1 of occasion 0 has a window to examine after
+    # its first report
+    return [
+        Occasion([Preamble(0, 8, 14, -5), Preamble(1, 1, 5, -5), Preamble(1, 6, 10, -5)],
+                 settings=occasion_settings(15)),
+        Occasion([Preamble(0, 10, 11, -5), Preamble(1, 2, 7, -5)],
+                 settings=occasion_settings(12, tau=0x0300, alpha=0x0600, floor=100, pdp_shift=3)),
+    ]
 
 
 # Case writing
@@ -517,6 +549,13 @@ def check_corners(case, traces):
             raise AssertionError("settings: no root whose reports show the reference of a pass before an empty one")
         if not any(level_saturated(root, settings) for _, root, settings in roots):
             raise AssertionError("settings: the detection level never saturates")
+    if case.name == "held_settings":
+        for number, trace in enumerate(traces):
+            other = traces[1 - number]["settings"]
+            for slot, root in enumerate(trace["roots"]):
+                if model.detect_root(root["pdp"], slot, other) == model.detect_root(root["pdp"], slot, trace["settings"]):
+                    raise AssertionError("held_settings occasion %d root %d: the other occasion's settings give "
+                                         "the same reports" % (number, slot))
     if case.name == "rounding":
         for number, (occasion, trace) in enumerate(zip(case.occasions, traces)):
             hidden = boundary_changes(trace, trace["settings"], occasion.boundary)

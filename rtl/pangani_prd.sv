@@ -39,9 +39,12 @@ module pangani_prd #(
   // Resets
   logic core_rst_n;
   logic stream_rst_core_n;
-  logic input_rst_n;
+  logic stream_running;
+  logic stream_clear;
+  logic stream_side_rst_n;
   logic stream_rst_n;
   logic reg_rst_n;
+  logic core_state_n;
   logic core_ready;
 
   prd_reset_sync core_reset_sync (
@@ -51,7 +54,7 @@ module pangani_prd #(
     .rst_out_n(core_rst_n)
   );
 
-  // Clear the core side of the input path on either reset
+  // Catch a stream reset in the core domain and apply it there as a synchronous clear
   prd_reset_sync stream_reset_core_sync (
     .clk      (clk_core),
     .rst_in_n (rst_stream_n),
@@ -59,12 +62,24 @@ module pangani_prd #(
     .rst_out_n(stream_rst_core_n)
   );
 
-  assign input_rst_n = core_rst_n && stream_rst_core_n;
+  prd_sync #(
+    .WIDTH(1)
+  ) stream_clear_sync (
+    .clk     (clk_core),
+    .rst_n   (core_rst_n),
+    .data_in (stream_rst_core_n),
+    .data_out(stream_running)
+  );
 
-  // Release the stream side only after the core side, so that tready rises with both out of reset
+  assign stream_clear = !stream_running;
+
+  // Reset the stream side on either reset, so that tready falls at once. Its
+  // release waits for the clear handshake with the core side in the input path.
+  assign stream_side_rst_n = rst_stream_n && core_rst_n;
+
   prd_reset_sync stream_reset_sync (
     .clk      (clk_stream),
-    .rst_in_n (input_rst_n),
+    .rst_in_n (stream_side_rst_n),
     .test_mode(test_mode),
     .rst_out_n(stream_rst_n)
   );
@@ -76,17 +91,25 @@ module pangani_prd #(
     .rst_out_n(reg_rst_n)
   );
 
-  // Bring the core reset state into the register port domain
+  // Bring the core reset state into the register port domain as a synchronous level
   prd_reset_sync core_state_sync (
     .clk      (clk_reg),
     .rst_in_n (core_rst_n),
     .test_mode(test_mode),
-    .rst_out_n(core_ready)
+    .rst_out_n(core_state_n)
+  );
+
+  prd_sync #(
+    .WIDTH(1)
+  ) core_ready_sync (
+    .clk     (clk_reg),
+    .rst_n   (reg_rst_n),
+    .data_in (core_state_n),
+    .data_out(core_ready)
   );
 
   // Unit clock gates
   logic core_in_reset;
-  logic input_in_reset;
   logic input_clock_enable;
   logic regs_clock_enable;
   logic kernel_clock_enable;
@@ -110,11 +133,10 @@ module pangani_prd #(
 
   // Keep every unit clock running while its reset is asserted, so that gated registers also take their reset in simulation
   assign core_in_reset = !core_rst_n;
-  assign input_in_reset = !input_rst_n;
 
   prd_clock_gate input_gate (
     .clk    (clk_core),
-    .enable (input_clock_enable || input_in_reset),
+    .enable (input_clock_enable || core_in_reset),
     .scan_en(scan_en),
     .gclk   (clk_input)
   );
@@ -292,7 +314,7 @@ module pangani_prd #(
     .clk                (clk_core),
     .clk_framing        (clk_input),
     .rst_n              (core_rst_n),
-    .input_rst_n        (input_rst_n),
+    .stream_clear       (stream_clear),
     .clock_enable       (input_clock_enable),
     .buffer_clock_enable(buffer_clock_enable),
     .hold               (configuring),

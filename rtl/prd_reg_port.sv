@@ -30,8 +30,7 @@ module prd_reg_port (
   logic   done_synced;
   logic   acknowledge;
 
-  // Take the acknowledge away at once when the core enters reset
-  assign reg_ack = acknowledge && core_ready;
+  assign reg_ack = acknowledge;
 
   prd_sync #(
     .WIDTH(1)
@@ -42,13 +41,10 @@ module prd_reg_port (
     .data_out(done_synced)
   );
 
-  // Hold address, write flag and data from request to acknowledge
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      request_we <= 1'b0;
-      request_addr <= 8'd0;
-      request_wdata <= 32'd0;
-    end else if (state == IDLE && reg_req) begin
+  // Hold address, write flag and data from request to acknowledge. They have
+  // no reset, so that a port reset never moves them while the core samples them.
+  always_ff @(posedge clk) begin
+    if (state == IDLE && reg_req) begin
       request_we <= reg_we;
       request_addr <= reg_addr;
       request_wdata <= reg_wdata;
@@ -96,16 +92,9 @@ module prd_reg_port (
           end
         end
 
-        // A core reset takes the acknowledge away, and a request still held is executed again
+        // Keep the acknowledge through a core reset, so that the access is never executed twice
         ACK: begin
-          if (!core_ready) begin
-            acknowledge <= 1'b0;
-            if (reg_req) begin
-              state <= ISSUE;
-            end else begin
-              state <= IDLE;
-            end
-          end else if (!reg_req && !done_synced) begin
+          if (!reg_req && !done_synced) begin
             acknowledge <= 1'b0;
             state <= IDLE;
           end

@@ -87,8 +87,9 @@ module prd_regs (
   assign root_value = (request_wdata[7:0] >= 8'd139) ? request_wdata[7:0] - 8'd139 : request_wdata[7:0];
   assign busy = execute || configure || root_write;
   assign kernel_clock_enable = kernel_wr_en || kernel_wr_hold;
+  // Keep the clock for done to fall, as a request cut short by a port reset can fall before done rises
   assign clock_enable = (request_synced != request_seen) || busy || kernel_clock_enable
-                        || err_length || err_tag || err_order;
+                        || (done && !request_synced) || err_length || err_tag || err_order;
 
   // Refuse table writes and configure commands while busy
   always_comb begin
@@ -224,11 +225,10 @@ module prd_regs (
     endcase
   end
 
-  // Hold read data until the request falls
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rdata <= 32'd0;
-    end else if (execute) begin
+  // Hold read data until the request falls. It has no reset, so that a core
+  // reset never moves it while the register port takes it.
+  always_ff @(posedge clk) begin
+    if (execute) begin
       rdata <= request_we ? 32'd0 : read_value;
     end
   end

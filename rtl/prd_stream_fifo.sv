@@ -4,12 +4,15 @@ module prd_stream_fifo (
 
   input  logic        wr_clk,
   input  logic        wr_rst_n,
+  input  logic        wr_clear,
+  input  logic        wr_hold,
   input  logic        wr_valid,
   output logic        wr_ready,
   input  logic [34:0] wr_data,
 
   input  logic        rd_clk,
   input  logic        rd_rst_n,
+  input  logic        rd_clear,
   input  logic        rd_pop,
   output logic        rd_valid,
   output logic [34:0] rd_data
@@ -37,13 +40,21 @@ module prd_stream_fifo (
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
+      wr_ready <= 1'b0;
+    end else begin
+      wr_ready <= !wr_clear && !wr_hold && (wr_gray_next != {~rd_gray_synced[4:3], rd_gray_synced[2:0]});
+    end
+  end
+
+  // Clear the write pointer only on the read side's request. A stream reset
+  // must not move it while the read side still runs and samples it.
+  always_ff @(posedge wr_clk) begin
+    if (wr_clear) begin
       wr_binary <= 5'd0;
       wr_gray <= 5'd0;
-      wr_ready <= 1'b0;
     end else begin
       wr_binary <= wr_binary_next;
       wr_gray <= wr_gray_next;
-      wr_ready <= (wr_gray_next != {~rd_gray_synced[4:3], rd_gray_synced[2:0]});
     end
   end
 
@@ -75,6 +86,9 @@ module prd_stream_fifo (
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
+      rd_binary <= 5'd0;
+      rd_gray <= 5'd0;
+    end else if (rd_clear) begin
       rd_binary <= 5'd0;
       rd_gray <= 5'd0;
     end else begin

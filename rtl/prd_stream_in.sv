@@ -13,7 +13,7 @@ module prd_stream_in (
   input  logic        clk,
   input  logic        clk_framing,
   input  logic        rst_n,
-  input  logic        input_rst_n,
+  input  logic        stream_clear,
   output logic        clock_enable,
   output logic        buffer_clock_enable,
 
@@ -57,34 +57,96 @@ module prd_stream_in (
   logic        length_error;
   logic [9:0]  block_base;
 
+  logic        clear_request;
+  logic        clear_ack_synced;
+  logic        input_clear;
+  logic        clear_request_synced;
+  logic        clear_seen;
+  logic        clear_ack;
+  logic        stream_hold;
+
   prd_stream_fifo fifo (
     .scan_en (scan_en),
     .wr_clk  (clk_stream),
     .wr_rst_n(stream_rst_n),
+    .wr_clear(clear_request_synced),
+    .wr_hold (stream_hold),
     .wr_valid(s_axis_tvalid),
     .wr_ready(s_axis_tready),
     .wr_data ({s_axis_tlast, s_axis_tuser, s_axis_tdata}),
     .rd_clk  (clk),
-    .rd_rst_n(input_rst_n),
+    .rd_rst_n(rst_n),
+    .rd_clear(input_clear),
     .rd_pop  (pop),
     .rd_valid(fifo_valid),
     .rd_data (fifo_word)
   );
 
+  // Clear the core side on a stream reset, then hold it until the stream side has cleared too
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_request <= 1'b1;
+    end else if (stream_clear) begin
+      clear_request <= 1'b1;
+    end else if (clear_ack_synced) begin
+      clear_request <= 1'b0;
+    end
+  end
+
+  assign input_clear = clear_request || stream_clear;
+
+  prd_sync #(
+    .WIDTH(1)
+  ) clear_ack_sync (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .data_in (clear_ack),
+    .data_out(clear_ack_synced)
+  );
+
+  // Keep the stream side stalled from its own reset until a clear request has come and gone
+  prd_sync #(
+    .WIDTH(1)
+  ) clear_request_sync (
+    .clk     (clk_stream),
+    .rst_n   (stream_rst_n),
+    .data_in (clear_request),
+    .data_out(clear_request_synced)
+  );
+
+  // Acknowledge one cycle after the write pointer has cleared
+  always_ff @(posedge clk_stream or negedge stream_rst_n) begin
+    if (!stream_rst_n) begin
+      stream_hold <= 1'b1;
+      clear_seen <= 1'b0;
+      clear_ack <= 1'b0;
+    end else if (clear_request_synced) begin
+      stream_hold <= 1'b1;
+      clear_seen <= 1'b1;
+      clear_ack <= clear_seen;
+    end else if (clear_ack) begin
+      stream_hold <= 1'b0;
+      clear_seen <= 1'b0;
+      clear_ack <= 1'b0;
+    end
+  end
+
   // Pop at most every other cycle, so that a completed occasion stops the next pop
-  assign pop = fifo_valid && !beat_valid && !full && !hold;
+  assign pop = fifo_valid && !beat_valid && !full && !hold && !input_clear;
   assign quiet = !beat_valid && !buf_wr_en;
   assign complete = settle[2];
   assign buffer_clock_enable = buf_wr_en || write_hold;
   assign clock_enable = pop || beat_valid || buf_wr_en || write_hold || err_length || err_tag
-                        || err_order || buffer_release || (full != complete);
+                        || err_order || buffer_release || (full != complete) || input_clear;
 
-  always_ff @(posedge clk_framing or negedge input_rst_n) begin
-    if (!input_rst_n) begin
+  always_ff @(posedge clk_framing or negedge rst_n) begin
+    if (!rst_n) begin
       beat_valid <= 1'b0;
       beat_data <= 32'd0;
       beat_tag <= 2'd0;
       beat_last <= 1'b0;
+    end else if (input_clear) begin
+      beat_valid <= 1'b0;
     end else begin
       beat_valid <= pop;
       if (pop) begin
@@ -102,7 +164,7 @@ module prd_stream_in (
     order_error = 1'b0;
     tag_error = 1'b0;
     length_error = 1'b0;
-    if (beat_valid && !dropping) begin
+    if (beat_valid && !dropping && !input_clear) begin
       if (beat_index == 8'd0) begin
         if (beat_tag != 2'd0 && beat_tag != expected) begin
           order_error = 1'b1;
@@ -129,8 +191,13 @@ module prd_stream_in (
   end
 
   // Advance beat index and expected antenna
-  always_ff @(posedge clk_framing or negedge input_rst_n) begin
-    if (!input_rst_n) begin
+  always_ff @(posedge clk_framing or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_index <= 8'd0;
+      expected <= 2'd0;
+      block_tag <= 2'd0;
+      dropping <= 1'b0;
+    end else if (input_clear) begin
       beat_index <= 8'd0;
       expected <= 2'd0;
       block_tag <= 2'd0;

@@ -95,6 +95,11 @@ from = ["stream_in.fifo.wr_gray*", "stream_in.fifo.rd_gray*", "stream_in.fifo.rd
 reason = "Gray-coded FIFO pointers, each bit through a two-flop synchronizer; synthesis merges the read pointer's top Gray bit with its equal top binary bit"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["stream_in.clear_request_reg", "stream_in.clear_ack_reg"]
+reason = "input-path clear request and acknowledge levels, each through a two-flop synchronizer"
+
+[[crossing]]
 scheme = "qualified"
 from = ["stream_in.fifo.words*"]
 reason = "FIFO words, read by the core only below the synchronized write pointer"
@@ -119,8 +124,8 @@ reason = "read data held by the core until the request falls; taken on the clk_r
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["rst_core_n", "rst_stream_n", "rst_reg_n", "stream_reset_core_sync.released_reg", "core_reset_sync.released_reg"]
-reason = "asynchronous assertion, release through a reset synchronizer in each receiving domain"
+from = ["rst_core_n", "rst_stream_n", "rst_reg_n", "core_reset_sync.released_reg"]
+reason = "asynchronous assertion, release through a reset synchronizer in each receiving domain; the core and register-port logic takes the other domains' resets only as synchronized levels"
 
 # Scan
 [[inserted]]

@@ -96,6 +96,7 @@ module pangani_prd_tb;
 
   int protocol_violations;
   int protocol_first_rule;
+  int core_reset_edges;
 
   prd_tb_protocol u_protocol (
     .clk_core(clk_core),
@@ -120,7 +121,8 @@ module pangani_prd_tb;
     .reg_ack(reg_ack),
     .reg_rdata(reg_rdata),
     .violations(protocol_violations),
-    .first_rule(protocol_first_rule)
+    .first_rule(protocol_first_rule),
+    .core_reset_edges(core_reset_edges)
   );
 
   // Run state and verdict
@@ -357,6 +359,7 @@ module pangani_prd_tb;
   int report_ready_pct = 100;
   int report_stall = 0;
   int report_stall_pending = 0;
+  bit report_hold = 1'b0;
   logic [31:0] report_random = 32'd2;
   int report_occasion = 0;
   int summaries_seen = 0;
@@ -408,7 +411,9 @@ module pangani_prd_tb;
       report_stall = report_stall_pending;
       report_stall_pending = 0;
     end
-    if (report_stall != 0) begin
+    if (report_hold) begin
+      rpt_ready <= 1'b0;
+    end else if (report_stall != 0) begin
       rpt_ready <= 1'b0;
       report_stall--;
     end else if (report_stall_pending != 0) begin
@@ -418,20 +423,29 @@ module pangani_prd_tb;
     end
   end
 
-  // Queue one occasion of the loaded case and its expected reports
-  task automatic queue_occasion(input int occasion);
+  // Queue the beats of one occasion of the loaded case, marking its end for the latency figure
+  task automatic queue_occasion_beats(input int occasion, input bit timed);
     beat_t beat;
-    report_t report;
     for (int i = 0; i < OCCASION_BEATS; i++) begin
       beat = case_beat(occasion, i);
-      beat.occasion_end = (i == OCCASION_BEATS - 1);
+      beat.occasion_end = timed && (i == OCCASION_BEATS - 1);
       stream_queue.push_back(beat);
     end
+  endtask
+
+  task automatic expect_occasion(input int occasion);
+    report_t report;
     for (int i = 0; i < exp_length[occasion]; i++) begin
       report.last = exp_mem[exp_first[occasion] + i][32];
       report.data = exp_mem[exp_first[occasion] + i][31:0];
       expected_reports.push_back(report);
     end
+  endtask
+
+  // Queue one occasion of the loaded case and its expected reports
+  task automatic queue_occasion(input int occasion);
+    queue_occasion_beats(occasion, 1'b1);
+    expect_occasion(occasion);
   endtask
 
   // Queue one block of a case occasion, possibly damaged
@@ -461,10 +475,21 @@ module pangani_prd_tb;
   real reg_edge_ns = -1.0;
   logic [31:0] host_random = 32'd3;
   int reg_ack_rises = 0;
+  int reg_ack_rise_edge = 0;
+  int reg_ack_late_rises = 0;
+  int reg_ack_late_edge = 0;
   logic [31:0] shadow [0:255];
 
+  // Note the clk_reg edge of a core reset on which each acknowledge rises, 0 outside a reset.
+  // The edge count is read half a cycle later, once the checker has counted that edge.
   always @(posedge reg_ack) begin
     reg_ack_rises++;
+    @(negedge clk_reg);
+    reg_ack_rise_edge = core_reset_edges;
+    if (core_reset_edges > 3) begin
+      reg_ack_late_rises++;
+      reg_ack_late_edge = core_reset_edges;
+    end
   end
 
   // The host drives and samples on the falling edge of clk_reg, half a cycle

@@ -72,7 +72,7 @@ package prd_tb_pkg;
       RULE_ACK_FALL: return "reg_ack fell while reg_req was still high";
       RULE_HOST_HOLD: return "host changed or dropped a request before reg_ack";
       RULE_HOST_RAISE: return "host raised reg_req while reg_ack was high";
-      RULE_ACK_CORE_RESET: return "reg_ack rose while the core was in reset";
+      RULE_ACK_CORE_RESET: return "reg_ack rose after the third clk_reg edge of a core reset";
       RULE_ACK_REG_RESET: return "reg_ack high during a register-port reset";
       RULE_UNKNOWN: return "unknown value on a control output after reset";
       default: return "unnamed rule";

@@ -24,7 +24,8 @@ module prd_tb_protocol
   input logic reg_ack,
   input logic [31:0] reg_rdata,
   output int violations,
-  output int first_rule
+  output int first_rule,
+  output int core_reset_edges
 );
 
   initial begin
@@ -64,8 +65,8 @@ module prd_tb_protocol
       (!reg_ack && !reg_req) |=> !reg_ack)
     else violated(RULE_ACK_RISE);
 
-  // A core reset takes the acknowledge away
-  a_ack_fall: assert property (@(posedge clk_reg) disable iff (!rst_reg_n || !rst_core_n)
+  // The acknowledge stays until the request falls, even through a core reset
+  a_ack_fall: assert property (@(posedge clk_reg) disable iff (!rst_reg_n)
       (reg_ack && reg_req) |=> reg_ack)
     else violated(RULE_ACK_FALL);
 
@@ -79,9 +80,19 @@ module prd_tb_protocol
       (!reg_req && reg_ack) |=> (!reg_req || !reg_ack))
     else violated(RULE_HOST_RAISE);
 
-  // register port: no acknowledge while the core or the port is in reset
+  // Count the clk_reg edges of a core reset
+  initial begin
+    core_reset_edges = 0;
+  end
+
+  always @(posedge clk_reg) begin
+    core_reset_edges <= rst_core_n ? 0 : ((core_reset_edges < 15) ? core_reset_edges + 1 : 15);
+  end
+
+  // register port: an access that the core executed before its reset may be
+  // acknowledged on the first three clk_reg edges of the reset, never later
   a_ack_core_reset: assert property (@(posedge clk_reg) disable iff (!rst_reg_n)
-      (!reg_ack && !rst_core_n) |=> !reg_ack)
+      (!reg_ack && !rst_core_n && core_reset_edges >= 3) |=> !reg_ack)
     else violated(RULE_ACK_CORE_RESET);
 
   a_ack_reg_reset: assert property (@(posedge clk_reg)

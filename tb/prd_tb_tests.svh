@@ -296,6 +296,8 @@
     run_configure();
     wait_reports(OCCASION_TIMEOUT);
     expect_sticky(32'd0, "configure during a block");
+
+    roots_during_configure();
   endtask
 
   // Stream framing errors, each followed by two good occasions
@@ -383,6 +385,9 @@
     stream_force = 1'b1;
   endtask
 
+  // Delays of the stream reset after the edge that writes an occasion's last beat
+  localparam real LAST_BEAT_RESET_NS [0:3] = '{0.0, 23.0, 61.0, 118.0};
+
   task automatic test_reset_stream();
     int accepted;
     configure_case("ncs2_root1");
@@ -420,6 +425,15 @@
     queue_occasion(0);
     wait_reports(2 * OCCASION_TIMEOUT);
     expect_sticky(32'd0, "after the second stream reset");
+
+    stream_reset_while_correlating();
+    phase("stream resets around the last beat of an occasion");
+    for (int trial = 0; trial < 4; trial++) begin
+      stream_reset_last_beat(trial, LAST_BEAT_RESET_NS[trial]);
+    end
+    queue_occasion(0);
+    wait_reports(3 * OCCASION_TIMEOUT);
+    expect_sticky(32'd0, "stream resets around the last beat");
   endtask
 
   // Core reset
@@ -453,15 +467,23 @@
     logic [31:0] value;
     logic [31:0] data;
     int rises;
-    int rises_at_reset;
+    int late;
+    int rises_at_release;
+    int window_rises;
+    int after_rises;
+    int window_edge;
     bit pending;
+    bit executed_before;
+    string outcome;
 
     value = 32'd20 + 32'(trial);
     if (!write) begin
       reg_write(ADDR_ROOT_U0, value);
     end
     rises = reg_ack_rises;
-    rises_at_reset = rises;
+    late = reg_ack_late_rises;
+    rises_at_release = rises;
+    window_edge = 0;
     pending = 1'b0;
     reg_edge_ns = -1.0;
     fork
@@ -469,28 +491,42 @@
       begin
         @(posedge reg_req);
         #(delay_ns);
-        rises_at_reset = reg_ack_rises;
         pending = reg_req;
         core_reset_assert();
         #(180.0 + 3.7 * (trial % 9));
+        rises_at_release = reg_ack_rises;
+        window_edge = reg_ack_rise_edge;
         rst_core_n = 1'b1;
       end
     join
 
-    // A request still high at the reset is executed once after it, and its
-    // acknowledge is raised again if the reset took it away
-    if (reg_ack_rises - rises != ((pending && rises_at_reset > rises) ? 2 : 1)) begin
-      bench_error($sformatf("trial %0d: %0d acknowledges for one request", trial, reg_ack_rises - rises));
+    // Sort the acknowledges: before the reset or on its first three clk_reg
+    // edges (executed before the reset), or after the reset (executed after it)
+    late = reg_ack_late_rises - late;
+    window_rises = rises_at_release - rises - late;
+    after_rises = reg_ack_rises - rises_at_release;
+    executed_before = window_rises == 1;
+    if (late != 0 || window_rises + after_rises != 1) begin
+      bench_error($sformatf("trial %0d: %0d acknowledges up to the third clk_reg edge of the core reset, %0d later in it (last on edge %0d), %0d after it",
+                            trial, window_rises, late, reg_ack_late_edge, after_rises));
+      outcome = "acknowledges out of rule";
+    end else if (executed_before) begin
+      outcome = (window_edge == 0) ? "acknowledged before the reset" :
+                $sformatf("acknowledged on clk_reg edge %0d of the reset", window_edge);
+    end else begin
+      outcome = "executed after the reset";
     end
-    if (!write && data !== (pending ? 32'd1 : value)) begin
-      bench_error($sformatf("trial %0d: read pending over a core reset returned %08h", trial, data));
+
+    // An access executed before the reset is lost with it; one after it stands
+    if (!write && data !== (executed_before ? value : 32'd1)) begin
+      bench_error($sformatf("trial %0d: read over a core reset (%s) returned %08h, expected %08h", trial, outcome,
+                            data, executed_before ? value : 32'd1));
     end
-    $display("%0.1f ns: trial %0d: %s, core reset %0.1f ns after reg_req, %s, %0d acknowledges", $realtime, trial,
-             write ? "write" : "read", delay_ns, pending ? "request pending" : "request complete", reg_ack_rises - rises);
-    shadow[ADDR_ROOT_U0] = (write && pending) ? value : 32'd1;
+    $display("%0.1f ns: trial %0d: %s, core reset %0.1f ns after reg_req, %0s, %0s", $realtime, trial,
+             write ? "write" : "read", delay_ns, pending ? "request high at the reset" : "request complete", outcome);
+    shadow[ADDR_ROOT_U0] = (write && !executed_before) ? value : 32'd1;
     reg_expect(ADDR_ROOT_U0, shadow[ADDR_ROOT_U0],
-               $sformatf("trial %0d (core reset %0.1f ns after the request, %s)", trial, delay_ns,
-                         pending ? "request pending" : "request complete"));
+               $sformatf("trial %0d (core reset %0.1f ns after the request, %s)", trial, delay_ns, outcome));
   endtask
 
   task automatic test_reset_core();
@@ -569,6 +605,9 @@
     test_mode = 1'b0;
     wait_core(4);
     reg_expect(ADDR_ROOT_U2, 32'd55, "register after leaving test mode");
+
+    core_reset_held_request();
+    core_reset_in_block();
   endtask
 
   // Register-port reset
@@ -666,6 +705,7 @@
 
   task automatic test_busy_writes();
     int summaries;
+    waiting_for_roots();
     configure_case("root1_last");
 
     phase("writes during an occasion");
@@ -728,6 +768,10 @@
     // Outputs of every lane on a rounding boundary of y
     configure_case("rounding");
     run_case_occasions();
+
+    // Preambles built from the cyclic shift x_u((n + v*N_CS) mod 139) and a delay
+    configure_case("cyclic_shift");
+    run_case_occasions();
   endtask
 
   task automatic test_ncs();
@@ -780,4 +824,338 @@
     run_case_occasions();
     configure_case("saturate_negative");
     run_case_occasions();
+
+    test_held_settings();
+  endtask
+
+  // Occasions and root sets
+
+  // Wait until the input FIFO has filled and s_axis_tready stays low
+  task automatic wait_stream_stalled(input int timeout_cycles);
+    int quiet;
+    int waited;
+    int accepted;
+    quiet = 0;
+    waited = 0;
+    accepted = stream_accepted;
+    while (quiet < 40) begin
+      @(posedge clk_stream);
+      waited++;
+      quiet = (!s_axis_tready && stream_accepted == accepted) ? quiet + 1 : 0;
+      accepted = stream_accepted;
+      if (waited > timeout_cycles) begin
+        bench_fatal($sformatf("time-out: s_axis_tready did not stay low, %0d beats queued", stream_queue.size()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_accepted(input int count, input int timeout_cycles);
+    int waited;
+    waited = 0;
+    while (stream_accepted < count) begin
+      @(posedge clk_stream);
+      waited++;
+      if (waited > timeout_cycles) begin
+        bench_fatal($sformatf("time-out: %0d beats accepted, waiting for %0d", stream_accepted, count));
+        return;
+      end
+    end
+  endtask
+
+  // A complete occasion waits for valid roots and holds the next one in the FIFO
+  task automatic waiting_for_roots();
+    int accepted;
+    int held;
+    int summaries;
+    load_case("ncs2_root1");
+
+    phase("waiting: occasion streamed before any configure command");
+    accepted = stream_accepted;
+    queue_occasion_beats(0, 1'b1);
+    queue_occasion_beats(1, 1'b1);
+    wait_accepted(accepted + OCCASION_BEATS, 20000);
+    wait_core(100);
+    status_expect(32'h8, 32'h0000_0F0F, "occasion complete before any configure command");
+    wait_stream_stalled(4000);
+    held = stream_accepted - accepted - OCCASION_BEATS;
+    $display("%0.1f ns: %0d beats of the next occasion held in the input FIFO", $realtime, held);
+    if (held != 16) begin
+      bench_error($sformatf("%0d beats of the next occasion accepted while an occasion waits, expected 16", held));
+    end
+
+    // The reset discards the beats held in the FIFO, so the next occasion is sent again
+    phase("waiting: stream reset while the occasion waits");
+    stream_reset_at(5.3 + 0.41 * real'(seed % 30), 4);
+    wait_core(40);
+    status_expect(32'h8, 32'h0000_0F0F, "waiting occasion kept through a stream reset");
+    queue_occasion_beats(1, 1'b1);
+    wait_stream_stalled(4000);
+    accepted = stream_accepted;
+
+    phase("waiting: table writes and a configure command while the occasion waits");
+    write_case_config(1'b1);
+    status_expect(32'h8, 32'h0000_0F0F, "table and root writes while an occasion waits");
+    if (stream_accepted != accepted) begin
+      bench_error("beats accepted while the occasion waits for a configure command");
+    end
+    run_configure();
+    expect_occasion(0);
+    expect_occasion(1);
+    wait_reports(2 * OCCASION_TIMEOUT);
+    expect_sticky(32'd0, "occasion that waited for roots");
+
+    phase("waiting: ROOT_U write while antenna 2 streams in");
+    accepted = stream_accepted;
+    queue_occasion_beats(1, 1'b1);
+    wait_accepted(accepted + 2 * BLOCK_BEATS + 40, 20000);
+    reg_write(ADDR_ROOT_U0, shadow[ADDR_ROOT_U0]);
+    if (stream_accepted - accepted >= 3 * BLOCK_BEATS) begin
+      bench_error("the ROOT_U write came after the block of antenna 2");
+    end
+    wait_stream_idle(20000);
+    wait_core(100);
+    status_expect(32'h8, 32'h0000_0F0F, "occasion complete after a ROOT_U write in antenna 2");
+    summaries = summaries_seen;
+    wait_core(3000);
+    if (summaries_seen != summaries) begin
+      bench_error("an occasion ran after its roots were cleared");
+    end
+    run_configure();
+    expect_occasion(1);
+    wait_reports(OCCASION_TIMEOUT);
+  endtask
+
+  // Root writes during a configure command leave the roots invalid until the next command
+  task automatic roots_during_configure();
+    load_case("ncs15_root3");
+
+    phase("roots: ROOT_COUNT raised and ROOT_U written during a configure command");
+    write_case_config(1'b1);
+    reg_write(ADDR_ROOT_COUNT, 32'd1);
+    reg_write(ADDR_ROOT_U0, 32'd50);
+    reg_write(ADDR_CONTROL, 32'd1);
+    reg_write(ADDR_ROOT_COUNT, 32'd3);
+    reg_write(ADDR_ROOT_U0, 32'(case_register(ADDR_ROOT_U0)));
+    status_expect(32'h2, 32'h0000_0F0F, "ROOT_COUNT and ROOT_U writes during a configure command");
+    reg_expect(ADDR_ROOT_COUNT, 32'd3, "ROOT_COUNT written during a configure command");
+    reg_expect(ADDR_ROOT_U0, shadow[ADDR_ROOT_U0], "ROOT_U0 written during a configure command");
+    wait_status(ST_CONFIGURING, 1'b0, 2000);
+    status_expect(32'h0, 32'h0000_0F0F, "configure command with root writes during it");
+
+    // An occasion must wait rather than run on the spectrum of u = 50
+    queue_occasion_beats(0, 1'b1);
+    wait_stream_idle(20000);
+    wait_core(3000);
+    status_expect(32'h8, 32'h0000_0F0F, "occasion after a configure command with root writes");
+
+    phase("roots: second configure command with three roots");
+    run_configure();
+    expect_occasion(0);
+    wait_reports(OCCASION_TIMEOUT);
+    expect_sticky(32'd0, "roots written during a configure command");
+  endtask
+
+  // Stream and core resets against occasions
+
+  task automatic stream_reset_at(input real delay_ns, input int cycles);
+    #(delay_ns);
+    rst_stream_n = 1'b0;
+    stream_queue.delete();
+    repeat (cycles) @(posedge clk_stream);
+    #(3.1 + 0.29 * (seed % 50));
+    rst_stream_n = 1'b1;
+    stream_force = 1'b1;
+  endtask
+
+  task automatic stream_reset_while_correlating();
+    phase("stream resets at several core phases while an occasion correlates");
+    queue_occasion(1);
+    queue_block(0, 0, 0, 60, -1, -1, 0, 1'b1);
+    wait_status(ST_ACTIVE, 1'b1, 400);
+    for (int trial = 0; trial < 4; trial++) begin
+      wait_core(600);
+      @(posedge clk_core);
+      stream_reset_at(0.2 + 3.1 * real'(trial), 2 + trial);
+      status_expect(32'h5, 32'h0000_0F0F, $sformatf("occasion kept through stream reset %0d", trial));
+      if (trial < 3) begin
+        queue_block(0, 0, 0, 60 - 10 * trial, -1, -1, 0, 1'b1);
+      end
+    end
+    queue_occasion(0);
+    wait_reports(2 * OCCASION_TIMEOUT);
+    expect_sticky(32'd0, "stream resets while correlating");
+  endtask
+
+  // Stream reset delay_ns after the clk_stream edge that writes an occasion's last beat
+  task automatic stream_reset_last_beat(input int trial, input real delay_ns);
+    logic [31:0] status;
+    int occasion;
+    bit kept;
+    occasion = trial % 2;
+    queue_occasion_beats(occasion, 1'b0);
+    do begin
+      @(posedge clk_stream);
+    end while (!(s_axis_tvalid && s_axis_tready && s_axis_tlast && s_axis_tuser == 2'd3));
+    stream_reset_at(delay_ns, 3 + trial % 3);
+    wait_core(40);
+    reg_read(ADDR_STATUS, status);
+    kept = status[ST_ACTIVE] || status[ST_WAITING];
+    $display("%0.1f ns: stream reset %0.1f ns after the last beat: occasion %s (STATUS %08h)", $realtime,
+             delay_ns, kept ? "kept" : "discarded", status);
+    if ((status & 32'h0000_0F00) != 32'd0) begin
+      bench_error($sformatf("stream reset %0.1f ns after the last beat: STATUS %08h", delay_ns, status));
+    end
+    if (kept) begin
+      expect_occasion(occasion);
+    end
+  endtask
+
+  // Core reset while antenna 1 streams in; the rest of the occasion is out of order
+  task automatic core_reset_in_block();
+    int accepted;
+    phase("core reset while antenna 1 streams in");
+    accepted = stream_accepted;
+    queue_occasion_beats(0, 1'b0);
+    wait_accepted(accepted + BLOCK_BEATS + 70, 20000);
+    #(1.7 + 0.6 * real'(seed % 13));
+    core_reset_assert();
+    #100.0;
+    rst_core_n = 1'b1;
+    wait_stream_idle(20000);
+    wait_core(60);
+    reg_expect(ADDR_ID, ID_VALUE, "ID after a core reset in mid-block");
+    expect_sticky(32'h0000_0400, "blocks after a core reset in mid-block");
+
+    phase("occasion after a core reset in mid-block");
+    write_case_config(1'b0);
+    run_configure();
+    queue_occasion(1);
+    wait_reports(OCCASION_TIMEOUT);
+  endtask
+
+  // Core reset of 100 ns after the acknowledge of a write whose request stays high
+  task automatic core_reset_acknowledged(input logic [7:0] addr, input logic [31:0] value);
+    int rises;
+    bit fell;
+    reg_sync();
+    reg_start(1'b1, addr, value);
+    reg_wait_ack(1'b1);
+    rises = reg_ack_rises;
+    #(3.0 + 0.7 * real'(seed % 9));
+    core_reset_assert();
+    fell = 1'b0;
+    for (int step = 0; step < 100 && !fell; step++) begin
+      #1.0;
+      fell = reg_ack !== 1'b1;
+    end
+    rst_core_n = 1'b1;
+    for (int cycle = 0; cycle < 6 && !fell; cycle++) begin
+      @(negedge clk_reg);
+      fell = reg_ack !== 1'b1;
+    end
+    if (fell) begin
+      bench_error($sformatf("write to %02h: reg_ack fell across a core reset while reg_req was high", addr));
+      reg_wait_ack(1'b1);
+    end
+    reg_sync();
+    reg_release();
+    reg_wait_ack(1'b0);
+    if (reg_ack_rises != rises) begin
+      bench_error($sformatf("write to %02h: %0d more acknowledges after a core reset", addr, reg_ack_rises - rises));
+    end
+  endtask
+
+  task automatic core_reset_held_request();
+    logic [31:0] data;
+    int rises;
+
+    phase("core reset after the acknowledge of a write, request held");
+    core_reset_acknowledged(ADDR_N_CS, 32'd15);
+    reg_expect(ADDR_N_CS, 32'd2, "N_CS after a core reset that followed its acknowledged write");
+    core_reset_acknowledged(ADDR_CONTROL, 32'd1);
+    wait_core(20);
+    status_expect(32'h0, 32'hFFFF_FFFF, "configure command acknowledged before a core reset");
+
+    phase("requests raised during a core reset");
+    core_reset_assert();
+    wait_core(3);
+    rises = reg_ack_rises;
+    reg_sync();
+    reg_start(1'b1, ADDR_CONTROL, 32'd1);
+    #120.0;
+    rst_core_n = 1'b1;
+    reg_finish(data);
+    if (reg_ack_rises != rises + 1) begin
+      bench_error($sformatf("configure command raised during a core reset: %0d acknowledges", reg_ack_rises - rises));
+    end
+    status_expect(32'h2, 32'h0000_0F02, "configure command raised during a core reset");
+    wait_status(ST_CONFIGURING, 1'b0, 2000);
+    status_expect(32'h1, 32'hFFFF_FFFF, "after the configure command raised during a core reset");
+
+    core_reset_assert();
+    wait_core(5);
+    rises = reg_ack_rises;
+    reg_sync();
+    reg_start(1'b1, ADDR_N_CS, 32'd9);
+    #90.0;
+    rst_core_n = 1'b1;
+    reg_finish(data);
+    shadow[ADDR_N_CS] = 32'd9;
+    if (reg_ack_rises != rises + 1) begin
+      bench_error($sformatf("write raised during a core reset: %0d acknowledges", reg_ack_rises - rises));
+    end
+    reg_expect(ADDR_N_CS, 32'd9, "N_CS written during a core reset");
+  endtask
+
+  // Settings of the next occasion written while the reports of the previous one are held
+  task automatic held_settings_trial(input int hold_from);
+    int words;
+    int waited;
+    phase($sformatf("held_settings: rpt_ready held from report word %0d of occasion A", hold_from));
+    for (int i = 1; i <= occ_count; i++) begin
+      if (occ_mem[i][47:40] == 8'd0) begin
+        reg_write(occ_mem[i][39:32], occ_mem[i][31:0]);
+      end
+    end
+    words = words_checked;
+    report_hold = (hold_from == 0);
+    queue_occasion(0);
+    while (words_checked < words + hold_from) begin
+      @(posedge clk_core);
+    end
+    report_hold = 1'b1;
+    waited = 0;
+    while (!(rpt_valid && !rpt_ready)) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > OCCASION_TIMEOUT) begin
+        bench_fatal("held_settings: no report word of occasion A to hold");
+        return;
+      end
+    end
+
+    // Occasion B streams in and its settings are written while A is held
+    queue_occasion_beats(1, 1'b1);
+    wait_stream_idle(20000);
+    for (int i = 1; i <= occ_count; i++) begin
+      if (occ_mem[i][47:40] == 8'd1) begin
+        reg_write(occ_mem[i][39:32], occ_mem[i][31:0]);
+      end
+    end
+    wait_core(4000);
+    status_expect(32'h5, 32'h0000_0F0D, "occasion A held on its reports");
+    if (words_checked != words + hold_from) begin
+      bench_error("a report word of occasion A passed while rpt_ready was held");
+    end
+    report_hold = 1'b0;
+    expect_occasion(1);
+    wait_reports(3 * OCCASION_TIMEOUT);
+  endtask
+
+  task automatic test_held_settings();
+    configure_case("held_settings");
+    load_occasion_settings();
+    held_settings_trial(1);
+    held_settings_trial(0);
   endtask

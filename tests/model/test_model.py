@@ -182,6 +182,21 @@ def test_planted_preambles_found():
         print("  N_CS %2d: found %s" % (n_cs, " ".join("%d/%d" % item for item in sorted(wanted))))
 
 
+def test_cyclic_shift_maps_to_window():
+    # A preamble x_u((n + v*N_CS) mod 139) received with delay d peaks in window v at offset d
+    rng = numpy.random.default_rng(5)
+    roots = (7, 71)
+    for n_cs, slot, window, delay in ((15, 0, 1, 3), (15, 1, 5, 9), (12, 0, 10, 11), (2, 0, 63, 1), (13, 1, 0, 0)):
+        detector = configured(roots, n_cs=n_cs)
+        occasion = gen_cases.Occasion([gen_cases.Preamble(slot, window, delay, 0)], noise_rms=200.0,
+                                      cyclic_shift=True)
+        reports = detector.run_occasion(gen_cases.received_bins(rng, roots, n_cs, occasion))
+        wanted = {(slot * model.window_count(n_cs) + window, delay)}
+        expect(detections(reports) == wanted, "N_CS %d, v %d, d %d: reported %s, expected %s"
+               % (n_cs, window, delay, sorted(detections(reports)), sorted(wanted)))
+        print("  N_CS %2d, root slot %d, v %2d, d %2d: reported %d/%d" % ((n_cs, slot, window, delay) + min(wanted)))
+
+
 def test_noise_only_gives_no_report():
     rng = numpy.random.default_rng(31)
     roots = (25, 62, 100)

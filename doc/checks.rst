@@ -1,0 +1,462 @@
+===============
+Project checks
+===============
+
+The sign-off command does not trace scan chains and does not look for unknown values after reset.
+Two short simulations of the project cover these targets. Both run in Icarus Verilog with the PDK's
+functional cell models (``primitives.v`` and ``sky130_fd_sc_hd.v`` from the PDK, compiled with
+``-DFUNCTIONAL -DUNIT_DELAY=#1``) and the SRAM model in ``rtl/models``. Under these models every
+flip-flop and latch starts unknown, has a clock-to-output delay of 1 ns, and every gate has none, so
+a clock tree of buffers and clock gates cannot cause a race. Each script prints its progress and
+ends with one line that starts with ``PASS`` or ``FAIL``, and it exits with a non-zero status on
+``FAIL``. A check that cannot run fails. This covers a missing file or tool, a report or simulator
+line that does not parse, a simulator that crashes or stops early, and a tool that runs past its
+time limit.
+
+
+Scan shift simulation
+=====================
+
+The flow stitches eight chains by placement and lists them in
+``build/flow/reports/sky130hd/pangani_prd/base/prd_scan_chains.txt``. ``checks/scan_flush.py``
+flushes every chain of a netlist and compares the result with that list. You give it a Verilog
+netlist or an OpenROAD database, from which it writes the netlist itself::
+
+   python3 checks/scan_flush.py build/flow/results/sky130hd/pangani_prd/base/3_place.odb \
+       build/flow/reports/sky130hd/pangani_prd/base/prd_scan_chains.txt
+
+Tap, fill and decap cells are left out of the simulation. Before it simulates, the script checks
+that every flip-flop named in the report is a scan flip-flop of the netlist, that every scan
+flip-flop of the netlist is on exactly one chain, and that the netlist has no flip-flop without scan.
+
+The testbench holds ``test_mode`` and ``scan_en`` at 1 and every reset port at 1, which the reset
+bypass passes straight through. It then shifts the chains of one clock port at a time at 20 MHz,
+with the other two clocks stopped. Each chain receives ``0011`` repeated, with a run of five ones
+placed eight cycles later for each higher chain number, so that two swapped chains cannot pass. The
+run lasts 96 cycles longer than the longest chain of that clock. ``scan_out`` is strobed 5 ns
+before each rising edge. A chain passes when all of the following hold.
+
+* The run of ones appears on ``scan_out[N]`` exactly LENGTH cycles after it entered ``scan_in[N]``,
+  where LENGTH is the report's figure.
+* Every later bit on ``scan_out[N]`` equals the bit sent LENGTH cycles earlier.
+* After the last shift, each flip-flop holds the bit that its place in the report predicts. The
+  first flip-flop that does not is named, which locates a break in the chain.
+* ``scan_out[N]`` does not move while another clock port shifts, so each chain is clocked only from
+  the port that the report gives.
+
+The table gives the result on the placed database ``3_place.odb`` (61,661 cells once the physical
+cells are removed). Writing the netlist took 3 s, compiling 8 s and simulating 63 to 67 s, about
+75 s in all.
+
+======  ==============  ========================  ======
+Chain   Clock port      Flip-flops (report, sim)  Result
+======  ==============  ========================  ======
+0       ``clk_core``    628, 628                  pass
+1       ``clk_core``    628, 628                  pass
+2       ``clk_core``    628, 628                  pass
+3       ``clk_core``    628, 628                  pass
+4       ``clk_core``    628, 628                  pass
+5       ``clk_core``    625, 625                  pass
+6       ``clk_stream``  582, 582                  pass
+7       ``clk_reg``     85, 85                    pass
+======  ==============  ========================  ======
+
+A later placement run restitched the chains (4,444 flip-flops, 630 on chain 0 down to 87 on chain 7).
+Its stitched database ``3_2_place_iop.odb`` passed in the same way in 56 s.
+
+``tests/checks/test_scan_flush.py`` shows the check failing on bad inputs. It ties the scan input of
+flip-flop 300 of chain 3 low in a copy of the netlist, swaps flip-flops 10 and 12 of chain 7 in a
+copy of the report, and runs the check with a missing netlist, a report line that does not parse, a
+report that lists one flip-flop fewer than it states, no simulator on ``PATH``, a time limit of
+2 s, a simulator that crashes and one that stops early. Each case must end in ``FAIL`` with the
+matching reason. The test takes about two and a half minutes::
+
+   python3 tests/checks/test_scan_flush.py build/flow/results/sky130hd/pangani_prd/base/3_place.odb \
+       build/flow/reports/sky130hd/pangani_prd/base/prd_scan_chains.txt
+
+The shift simulation uses ideal timing, so it proves the connection and order of the chains and the
+clock of each chain, and nothing about shift timing, which static timing analysis covers in the
+``shift`` mode. Capture with ``scan_en`` at 0 is not simulated.
+
+
+Four-state reset simulation
+===========================
+
+``checks/reset_four_state.py`` checks that no control output is unknown after a reset. It runs the
+testbench ``checks/reset_four_state_tb.sv`` on each netlist or database that you give it, and on the
+RTL with ``--rtl``::
+
+   python3 checks/reset_four_state.py --rtl build/flow/results/sky130hd/pangani_prd/base/1_2_yosys.v
+
+Icarus reads the RTL with ``-g2012``. It prints a ``sorry`` message for a constant select inside an
+``always_comb`` process, which only makes that process sensitive to the whole vector and does not
+change the result.
+
+The three clocks run at their functional periods (12.5, 32.552 and 50 ns) with ``test_mode`` and
+``scan_en`` at 0. Every data input is held at 0, ``rpt_ready`` at 1 and ``reg_req`` low except
+during the register reads. The testbench goes through these phases.
+
+===========  ===========================================================================
+Phase        Stimulus
+===========  ===========================================================================
+power_up     All three resets are asserted at time 0 and released together after 400 ns.
+core         ``rst_core_n`` alone is asserted for 400 ns and released.
+stream       ``rst_stream_n`` alone is asserted for 400 ns and released.
+reg          ``rst_reg_n`` alone is asserted for 400 ns and released.
+registers    The registers at 0xC2 to 0xCD are read back.
+===========  ===========================================================================
+
+Each reset phase is followed by 2 µs of idle clocks and a read of ID (0xC0). The check fails on any
+of the following.
+
+* One of ``s_axis_tready``, ``rpt_valid``, ``rpt_last`` and ``reg_ack`` is unknown or floating 5 ns
+  after the resets are first asserted, before any clock edge. This catches a control flip-flop that
+  the asynchronous reset misses, because a flip-flop that nothing clocks stays unknown.
+* One of these outputs is unknown at a falling edge of its own clock in any phase, or a phase has no
+  samples in one of the clock domains.
+* ``reg_rdata`` has an unknown bit while ``reg_ack`` is high, a read gets no acknowledge within
+  40 register clocks, or a register reads other than its reset value from the interface
+  specification.
+
+``rpt_data`` is checked in the same way while ``rpt_valid`` is high, but no occasion runs in this
+simulation, so ``rpt_valid`` stays low and ``rpt_data`` goes unchecked.
+
+=======================================  ===================  ========
+Design                                   Time (compile, run)  Result
+=======================================  ===================  ========
+RTL                                      below 1 s            pass
+``1_2_yosys.v`` (synthesized netlist)    6 s, 5 s             pass
+``3_place.odb`` (placed, scan stitched)  8 s, 7 s             pass
+=======================================  ===================  ========
+
+In every design the four control outputs are 0 with all resets asserted, no sample was unknown, the
+ID reads 0x50524401 after each reset and all twelve registers read their reset values.
+
+``tests/checks/test_reset_four_state.py`` shows the check failing. In copies of the synthesized
+netlist it ties off the reset of the flip-flop that drives ``rpt_valid``, and forces unknown data
+into the flip-flops that drive ``s_axis_tready`` and ``rpt_last``. It also runs the check with a
+missing netlist, no simulator, a time limit of 1 s, a simulator that crashes and simulator output that
+does not parse. The test takes under a minute::
+
+   python3 tests/checks/test_reset_four_state.py build/flow/results/sky130hd/pangani_prd/base/1_2_yosys.v
+
+One case is a known miss. The ``rpt_last`` flip-flop sits behind the detector's clock gate, which
+stays closed while the block is idle, so it never loads the forced unknown and the check passes. The
+check therefore sees only units whose clocks run while the block is idle. A flip-flop that loads an
+unknown only once its unit starts work is outside its reach and is left to the testbench, which
+runs full occasions.
+
+
+Measured targets
+================
+
+Five scripts in ``checks/`` measure the targets of the specification that the sign-off command
+does not judge. Each prints its progress and ends with ``PASS NAME FIGURE`` or
+``FAIL NAME FIGURE REASON``, and it exits with a non-zero status on a miss and whenever it cannot
+measure (a missing file, a tool that crashes or runs past its time limit, a report line or section
+that it cannot read). Each writes its verdict, figure and details to the JSON file given by
+``--json``, from which the README's table of results is filled. The scripts that read a database run
+themselves again under ``openroad -python``, so you can start every one of them with ``python3``.
+In the commands below, ``$RESULTS`` stands for ``build/flow/results/sky130hd/pangani_prd/base``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 36
+
+   * - Script
+     - Target
+     - Input
+   * - ``outline.py``
+     - utilization 45% at the floorplan, aspect 1 to 1.5, pin edges
+     - ``2_floorplan.odb`` and a later database
+   * - ``gated_flops.py``
+     - at least 90% of flip-flops behind a clock gate
+     - a database or a netlist
+   * - ``read_to_lane.py``
+     - at most six core cycles from read address to lane input
+     - the RTL and the testbench
+   * - ``clock_tree.py``
+     - none (insertion delay and skew are reported)
+     - ``4_cts.odb`` or later, the SDC, a SPEF when there is one
+   * - ``idle_power.py``
+     - idle standard-cell power at most 15% of busy
+     - the final netlist with its SPEF, or a placed database
+
+The bad-input tests are ``tests/checks/test_metrics_*.py``. Each runs a script on inputs that must
+fail and passes only when the script ends with its ``FAIL`` line, the expected reason, a non-zero
+status and a ``FAIL`` verdict in its JSON file.
+
+
+Outline and pin edges
+---------------------
+
+``checks/outline.py`` reads the floorplan database and, optionally, a placed or final one::
+
+   python3 checks/outline.py $RESULTS/2_floorplan.odb $RESULTS/3_place.odb --json build/checks/outline.json
+
+Utilization counts standard cells, tap cells and macros over the core area, as the sign-off
+placement figure does, and leaves fill cells out. The utilization of the floorplan must be 45%
+within one percentage point, and the die must be a rectangle with a width to height ratio from 1 to
+1.5. Every port must lie on the edge that the specification's floorplan gives it. The nearest die
+edge to the pin's centre is taken as its edge. The script also reports the die that gives exactly
+45% with the floorplan's cell and macro area, core aspect and core margins. This is the outline to
+fix at RTL freeze.
+
+.. list-table:: Results on the current flow
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Floorplan
+     - Placed (``3_place.odb``)
+   * - utilization
+     - 45.01%
+     - 46.81%
+   * - die, width x height
+     - 2,332.20 x 1,871.36 um
+     - same
+   * - die area
+     - 4.364 mm²
+     - same
+   * - width to height
+     - 1.246
+     - same
+   * - cells, macros
+     - 0.399 mm², 1.526 mm²
+     - 0.476 mm², 1.526 mm²
+   * - ports on the west, east and south edges
+     -
+     - 39, 112, 20, all as specified
+
+At 45% the die would be 2,332.38 x 1,871.51 um (4.365 mm²), within 0.2 um of the current one. The
+placed figure is higher because placement adds port, repair and tie buffers. The script took 3 s.
+``tests/checks/test_metrics_outline.py`` gives it a missing database, the placed database in place
+of the floorplan (utilization 46.8%), and a placed database in which ``s_axis_tvalid`` has been
+moved to the east edge.
+
+
+Gated flip-flops
+----------------
+
+``checks/gated_flops.py`` takes a database or a Verilog netlist. For a netlist it reads the
+platform's LEF files and links the design, so you can also run it on the synthesized netlist::
+
+   python3 checks/gated_flops.py $RESULTS/3_place.odb --json build/checks/gated_flops.json
+
+Every flip-flop's clock pin is traced back through buffers, inverters and clock gates
+(``sdlclkp``, ``dlclkp``) to a clock port. A flip-flop counts as gated when at least one clock gate
+lies on that path. A gate whose enable is a constant (a tie cell or an undriven net) does not count.
+A path that passes any other cell stops there and the flip-flop counts as ungated.
+
+.. list-table:: Results
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Design
+     - ``clk_core``
+     - ``clk_stream``
+     - ``clk_reg``
+     - All
+   * - ``3_place.odb``
+     - 3,713 of 3,770
+     - 560 of 587
+     - 73 of 87
+     - 4,346 of 4,444 (97.8%)
+   * - ``1_2_yosys.v`` (earlier synthesis)
+     - 3,713 of 3,765
+     - 560 of 582
+     - 73 of 85
+     - 4,346 of 4,432 (98.1%)
+
+The ungated flip-flops are the sequencer (27), the FIFO pointers and their synchronizers (39), the
+other synchronizers and reset synchronizers (22) and a few flip-flops of the register port and the
+stream framing. These are the registers that the specification lets run between occasions. The run takes 4 s on a database and 7 s on a netlist. The bad-input test builds a small
+netlist of four flip-flops, of which one sits behind a working gate, two behind a gate whose enable
+is tied high and one on the clock port, and expects 25%. It also gives the script a missing netlist.
+
+
+Read-to-lane latency
+--------------------
+
+``checks/read_to_lane.py`` measures the latency in an RTL simulation. It builds the testbench with
+Verilator around ``checks/read_to_lane_probe.sv``, which instantiates the testbench and watches
+the design through hierarchical references, and runs ``+test=zero_delay``::
+
+   python3 checks/read_to_lane.py --work build/checks/read_to_lane --json build/checks/read_to_lane.json
+
+The probe records events by core cycle, where cycle k lies between core edges k and k+1.
+
+* An address is presented to an SRAM in the cycle in which that macro's ``csb1`` is low, sampled
+  at the falling edge. The probe takes the data from ``dout1`` of the same macro after the falling
+  edge that follows the capture.
+* For each cycle in which both an input-buffer and a root-store macro are read, it computes the
+  product that the specification defines, sat12(round13(X·conj(R))) for each component.
+* The lane input registers are the Booth-coded sample (``multiplier_i``, ``multiplier_q``) and the
+  kernel window entry (``kernel_out_i``, ``kernel_out_q``) of lane 0. The probe decodes the Booth
+  digits back to the sample value at every edge at which lane 0 loads during an inverse correlation.
+
+At the end of the run every lane load is matched with the read presented N cycles earlier, for N
+from 1 to 12. The latency is the one N at which every load equals the product of its input and root
+reads, and likewise the kernel entry equals the kernel macro's word. The check fails if no N or more
+than one N matches every load.
+
+This is the latency the specification means. The count starts in the cycle in which the correlator's
+address register drives the macro pins, which is edge 0 of the read-to-lane pipeline, and it ends
+when the product of exactly that read is in the lane input register, edge 6. Because the probe
+follows values and not control signals, an extra or missing register anywhere on the path (in the
+bank select, the multiplier or the broadcast) changes the figure. The RTL and the netlists have the
+same cycle behaviour, which the sign-off equivalence and gate-level checks establish.
+
+In ``+test=zero_delay`` 30,912 lane loads were matched, all at 6 cycles for the product and for the
+kernel entry. No other distance matched any product, and the best other distance for the kernel
+entry matched 1,080 loads (at 1 and 11 cycles, where neighbouring kernel words repeat), so the
+result is unique. The figure is **6 cycles**, against a limit of six. The run took 85 s, most of it
+the Verilator build.
+
+``tests/checks/test_metrics_read_to_lane.py`` copies the RTL, inserts one register between the
+broadcast register and the lanes on the product and the kernel alike, so that the engine still
+computes correct bins, and expects the check to fail with 7 cycles. It also runs the check with a
+missing RTL folder.
+
+
+Clock tree insertion delay and skew
+-----------------------------------
+
+``checks/clock_tree.py`` reports the ``clk_core`` tree once it is built::
+
+   python3 checks/clock_tree.py $RESULTS/4_cts.odb constraints/func.sdc --json build/checks/clock_tree.json
+   python3 checks/clock_tree.py $RESULTS/6_final.odb constraints/func.sdc --spef $RESULTS/6_final.spef \
+       --json build/checks/clock_tree.json
+
+It runs one OpenROAD session for each corner (ss at 1.60 V and 100 C, ff at 1.95 V and -40 C, with
+the SRAM's typical view), reads the SDC with ``clock_tree_built`` set, propagates the clocks and
+removes the derates, so that the figures are the tree's own delays. Without a SPEF, wires are
+estimated from placement. For every flip-flop on ``clk_core`` the script takes the arrival of the
+rising source edge at its clock pin. It reports the minimum, mean and maximum of these arrivals and
+their spread as the skew. This is a global skew, and it bounds the skew between any launching and
+capturing pair. The specification sets no number for either figure, so the script fails only when
+no tree is built (less than half of the flip-flop clock nets are driven by a buffer or inverter) or
+when it cannot measure.
+
+.. list-table:: ``4_cts.odb`` of the current flow, 3,770 flip-flops, placement estimates
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Corner
+     - Minimum
+     - Mean
+     - Maximum
+     - Skew
+   * - slow
+     - 4.770 ns
+     - 5.239 ns
+     - 5.813 ns
+     - 1.043 ns
+   * - fast
+     - 1.852 ns
+     - 2.029 ns
+     - 2.250 ns
+     - 0.398 ns
+
+The figures agree with OpenSTA's ``report_clock_latency`` for the rising edge, which the script
+prints in its log. The insertion delay at the slow corner is 46% of the 12.5 ns period, a result of
+the unit clock gates, the gates at every SRAM port and the gates that synthesis adds. The port
+budgets count from the mean arrival, so the size of the delay matters less than its spread. The run
+takes about 65 s with one corner after the other. ``tests/checks/test_metrics_clock_tree.py`` gives
+the script the placed database, which has no tree, and a missing SPEF.
+
+
+Idle power ratio
+----------------
+
+``checks/idle_power.py`` measures standard-cell power between occasions against that under the
+sustained workload, from a gate-level simulation of the netlist and OpenSTA inside OpenROAD at the
+typical corner (``tt_025C_1v80``). You give it the final netlist with its SPEF, or a placed
+database, whose wires are then estimated from placement::
+
+   python3 checks/idle_power.py $RESULTS/6_final.v --spef $RESULTS/6_final.spef --busy-ns 30000 \
+       --work build/checks/idle_power --json build/checks/idle_power.json
+   python3 checks/idle_power.py $RESULTS/4_cts.odb --busy-ns 30000 \
+       --work build/checks/idle_power --json build/checks/idle_power.json
+
+The script goes through these steps.
+
+#. It writes the netlist from the database, if it was given one.
+#. It writes the cell models. Yosys reads the typical Liberty file without ``-lib`` and writes each
+   cell's function as a module, with the flip-flops as ``always`` blocks with nonblocking
+   assignments. The script adds the integrated clock gates (``sdlclkp``, ``dlclkp``), whose latch
+   is transparent while ``CLK`` is low and whose output is ``CLK`` and the latch, and empty modules
+   for tap, fill, decap and diode cells. Every cell type of the netlist must have a model.
+#. It builds the testbench of ``design.json`` with Verilator around the netlist, the models, the
+   SRAM model in ``rtl/models`` and ``checks/idle_power_probe.sv``, which instantiates the
+   testbench and dumps activity as SAIF. The build is kept while its inputs are unchanged.
+#. It runs ``+test=workload`` (the ``workload`` of the ``[power]`` table in
+   ``signoff/pangani_prd.toml``) on the netlist. The testbench must pass, and it prints the figures
+   that bound the windows. The busy window runs from ``busy_start_ns`` to ``busy_end_ns``, from
+   the last beat of the first occasion to the last summary word of four back-to-back occasions.
+   ``--busy-ns`` shortens it from its start. The idle window runs from ``idle_start_ns`` to
+   ``idle_end_ns``, 30 µs with the clocks running after the last summary word.
+#. It runs the testbench four times at once, to the start and to the end of each window, each with
+   a SAIF dump that opens 10 ns before the window's start. The activity of the window is the
+   difference between the two dumps. The idle window must contain no stream beat, report word or
+   register request. The busy window must contain report words, or stream beats when it is
+   shortened.
+#. It reads each window's SAIF with ``read_saif -scope idle_power_probe/bench/dut``, the SPEF and
+   the SDC, and runs ``report_power``. At least 95% of the pins must take their activity from the
+   SAIF. Standard-cell power is the total less the macro and pad groups, so the SRAMs are left out.
+
+The ratio of idle to busy standard-cell power must be at most 15%.
+
+The dumps are subtracted because Verilator's SAIF writer counts every net that is high when the
+dump opens as one toggle, and it gives the duration from time 0. Both dumps of a window open at the
+same time, so these terms cancel. Flip-flops and the clock gate latch switch in the time step of
+their clock edge, and the nonblocking assignments keep a flip-flop behind a clock buffer or gate
+from taking the value that another flip-flop loads at the same edge.
+
+On ``6_final.v`` with ``6_final.spef`` and the busy window shortened to its first 30 µs, the
+check passes with a ratio of **4.3%**. Every pin took its activity from the SAIF in both windows.
+
+.. list-table:: ``6_final.v`` with its SPEF, ``tt_025C_1v80``, power in mW
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Group
+     - Idle (30 µs)
+     - Busy (first 30 µs)
+   * - clock
+     - 1.782
+     - 12.698
+   * - sequential
+     - 0.310
+     - 10.295
+   * - combinational
+     - 0.285
+     - 32.059
+   * - standard cells
+     - 2.377
+     - 55.053
+   * - macros (left out)
+     - 0.076
+     - 4.715
+
+The build of the simulator takes about 6.5 minutes on four threads, and the netlist passes
+``+test=workload`` in 15 s. With the build in place the whole measurement took 118 s. A SAIF dump
+slows Verilator from about 140 µs of the workload per second to about 1 µs per second while the
+block is busy, so the full busy window of 2.4 ms would take about 40 minutes, which is why the
+command above uses ``--busy-ns``. The first 30 µs of the busy window carry stream beats and the
+correlation of the first occasion but no report word, because the summaries come at the end of each
+occasion. The idle clock power is mostly the clock tree ahead of the unit clock gates and the
+ungated registers that the specification lets run between occasions.
+
+``tests/checks/test_metrics_idle_power.py`` builds four flip-flops in a chain with the script's own
+models, the second behind a clock buffer, the third behind a clock gate and the fourth behind the
+gate and a second buffer. The data must move one stage per clock edge and stop behind the gate
+while its enable is low. The same test with the flip-flop models changed to blocking assignments
+must fail, and it does, because the data then passes every stage in one edge. The script is also
+given a netlist without a SPEF, a netlist with a cell that has no model and a sign-off configuration
+without a power window. Last, the enable of every unit and SRAM clock gate is tied high in a copy of
+``6_final.odb``, and the whole measurement on it must fail with a ratio above 15%. ``--quick``
+leaves this case out. This last case is a miss at present. With the gates held open the testbench
+fails on the netlist (six wrong report words from 1.03 ms on), so the script stops before it
+measures power and the expected reason is not seen. Some registers behind the unit gates rely on
+the gate to hold their value.

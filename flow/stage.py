@@ -5,6 +5,7 @@ import argparse
 import glob
 import hashlib
 import os
+import shutil
 import subprocess
 import sys
 
@@ -54,9 +55,21 @@ STAGES = {
         "targets": ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"],
         "result": "5_route.odb",
     },
-    "finish": {
+    "eco": {
         "after": "route",
-        "inputs": ["flow/finish.mk"],
+        "inputs": ["flow/eco.tcl", "flow/padding.tcl"],
+        "targets": None,
+        "result": "5_4_eco.odb",
+    },
+    "antenna": {
+        "after": "eco",
+        "inputs": ["flow/antenna.tcl"],
+        "targets": None,
+        "result": "5_5_antenna.odb",
+    },
+    "finish": {
+        "after": "antenna",
+        "inputs": ["flow/finish.mk", "flow/layout_tech.py"],
         "targets": ["clean_finish", "do-finish", "do-gds"],
         "result": "6_final.gds",
     },
@@ -104,6 +117,20 @@ def report_timing(stage):
                        f"PRD_CLOCK_TREE_BUILT={int(stage not in ('floorplan', 'place'))}"])
 
 
+PATCHES = {"eco": ("eco.tcl", "5_4_eco"), "antenna": ("antenna.tcl", "5_5_antenna")}
+
+
+def patch(stage):
+    # Patch the routed database, then hand it to the finishing steps as the route result
+    script, stem = PATCHES[stage]
+    for suffix in ("odb", "sdc"):
+        if os.path.exists(os.path.join(RESULTS, f"{stem}.{suffix}")):
+            os.remove(os.path.join(RESULTS, f"{stem}.{suffix}"))
+    orfs(["run"], [f"RUN_SCRIPT={PROJECT}/flow/{script}", f"RUN_LOG_NAME_STEM={stem}"])
+    for suffix in ("odb", "sdc"):
+        shutil.copyfile(os.path.join(RESULTS, f"{stem}.{suffix}"), os.path.join(RESULTS, f"5_route.{suffix}"))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("stage", choices=STAGES)
@@ -127,7 +154,13 @@ def main():
     print(f"stage: running {args.stage} ({wanted[:12]})")
     if os.path.exists(stamp):
         os.remove(stamp)
-    orfs(stage["targets"])
+    if args.stage == "finish":
+        subprocess.run([sys.executable, os.path.join(PROJECT, "flow", "layout_tech.py"),
+                        "--out", os.path.join(BUILD, "views")], check=True)
+    if args.stage in ("eco", "antenna"):
+        patch(args.stage)
+    else:
+        orfs(stage["targets"])
     if not os.path.exists(result):
         sys.exit(f"stage: {args.stage} left no {result}")
     if args.stage in TIMED:

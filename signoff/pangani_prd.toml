@@ -2,6 +2,8 @@
 
 include = "signoff/pangani_prd.limits.toml"
 design = "design.json"
+# A flat block of 60,000 cells and eight macros: allow three times the tools' usual time-outs
+patience = 3
 
 [files]
 synth = "build/flow/results/sky130hd/pangani_prd/base/1_2_yosys.v"

@@ -19,10 +19,24 @@ if {$task eq "sdc"} {
   exit
 }
 
-# Write the abstract and the netlist once
+# Write the abstract and the netlist once, without cells that have no signal pin
 if {$name eq "typical"} {
+  set physical {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      set signals 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+          incr signals
+        }
+      }
+      if {$signals == 0} {
+        lappend physical [$master getName]
+      }
+    }
+  }
   write_abstract_lef -bloat_occupied_layers $out/pangani_prd.lef
-  write_verilog -remove_cells [find_physical_only_masters] $out/pangani_prd.v
+  write_verilog -remove_cells $physical $out/pangani_prd.v
   puts "handoff: pangani_prd.lef and pangani_prd.v"
 }
 

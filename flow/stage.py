@@ -69,7 +69,7 @@ STAGES = {
     },
     "finish": {
         "after": "antenna",
-        "inputs": ["flow/finish.mk", "flow/layout_tech.py"],
+        "inputs": ["flow/finish.mk"],
         "targets": ["clean_finish", "do-finish", "do-gds"],
         "result": "6_final.gds",
     },
@@ -154,9 +154,6 @@ def main():
     print(f"stage: running {args.stage} ({wanted[:12]})")
     if os.path.exists(stamp):
         os.remove(stamp)
-    if args.stage == "finish":
-        subprocess.run([sys.executable, os.path.join(PROJECT, "flow", "layout_tech.py"),
-                        "--out", os.path.join(BUILD, "views")], check=True)
     if args.stage in ("eco", "antenna"):
         patch(args.stage)
     else:

@@ -65,7 +65,7 @@ check-tests: place
 	$(PYTHON) tests/checks/test_metrics_gated_flops.py
 	$(PYTHON) tests/checks/test_metrics_read_to_lane.py
 	$(PYTHON) tests/checks/test_metrics_clock_tree.py
-	$(PYTHON) tests/checks/test_metrics_idle_power.py --quick
+	$(PYTHON) tests/checks/test_metrics_idle_power.py $(RESULTS)/3_place.odb --quick
 
 # Hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC
 handoff: finish

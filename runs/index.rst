@@ -52,3 +52,24 @@ without the 1,525,700 um2 of the eight macros.
      - not reached
      - not reached
      - not recorded
+   * - :doc:`05-first-full-pass`
+     - RTL a749fb1, flow e9ff7f4
+     - 5
+     - GDS, full sign-off (4 checks failed)
+     - +2.655 (ss), shift +6.739
+     - 0, shift 0
+     - +0.082 (ff)
+     - 0
+     - 0 (deck); GDS lacked fill
+     - 470,570
+   * - :doc:`06-routed-eco`
+     - RTL a749fb1, flow 2c909fb
+     - 5
+     - GDS after ECO, full sign-off
+     - +2.482 (ss), shift +6.734
+     - 0, shift 0
+     - +0.081 (ff)
+     - 0
+     - 0
+     - 473,981
+

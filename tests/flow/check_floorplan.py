@@ -51,9 +51,15 @@ def item(name, ok, detail=""):
 
 
 def read_settings(path):
+    # Follow the stage files that the flow settings include from their own folder
     settings = {}
+    folder = os.path.dirname(os.path.abspath(path))
     with open(path) as handle:
         for line in handle:
+            included = re.match(r"\s*include\s+\$\(PRD_FLOW_DIR\)/(\S+)\s*$", line)
+            if included:
+                settings.update(read_settings(os.path.join(folder, included.group(1))))
+                continue
             match = re.match(r"\s*(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)

@@ -38,8 +38,9 @@ to the architecture is reviewed in the same way.
      - The reference is S_ref = max(S, n·F) with a programmable noise floor F of at least 1 LSB,
        the comparison is strict, and a pass that keeps no sample ends censoring with the previous
        set.
-     - ``test=noise`` (all-zero, sub-LSB and noise-only occasions give only the summary word),
-       ``tests/model`` (τ below 1)
+     - ``test=noise`` (all-zero, sub-LSB and noise-only occasions give only the summary word,
+       and the ``small_pdp`` case, whose low detection level moves with every bit of the
+       censoring sum), ``tests/model`` (τ below 1)
    * - DR-03
      - Lane outputs carry the kernel's scale (T[0] = 2047) while bin 0 and the DC output were on
        the product scale. PDP[0] came out about 2^22 too small, and preamble 0 at zero delay (peak

@@ -30,6 +30,11 @@ SWEEP_N_CS = (3, 4, 5, 7, 9, 11, 13, 14)
 LOW_CENSOR_FACTOR = 0x00C0
 LOW_CENSOR_DETECT = 0xFFFF
 
+# A PDP of a few LSB, in which every one of the low bits of the censoring sums
+# shows in the reports
+SMALL_PDP_DETECT = 0x0600
+SUM_BITS = 8
+
 
 class Preamble:
     def __init__(self, slot, window, offset, snr_db):
@@ -348,6 +353,9 @@ def case_list():
                       Preamble(1, 8, 14, -5)], cyclic_shift=True),
         ]),
         Case("held_settings", (25, 62), 15, held_settings_occasions()),
+        Case("small_pdp", (25,), 10, [
+            Occasion([Preamble(0, 3, 2, -16), Preamble(0, 8, 5, -14)]),
+        ], pdp_shift=15, floor=0, alpha=SMALL_PDP_DETECT),
     ]
 
 
@@ -512,27 +520,54 @@ def negative_output_shows(trace):
     return False
 
 
+def window_words(profile, slot, settings, count, total):
+    """Return the report words of a root whose censoring ended with count samples of sum total."""
+    level = settings["alpha"] * max(total, count * max(settings["floor"], 1))
+    words = []
+    for v in range(model.window_count(settings["n_cs"])):
+        index = slot * model.window_count(settings["n_cs"]) + v
+        if index >= model.MAX_INDEX:
+            break
+        values = [profile[b] for b in model.window_bins(v, settings["n_cs"])]
+        peak = max(values)
+        if peak * count * 256 > level:
+            words.append((index << 26) | (values.index(peak) << 22) | min(peak, model.PEAK_MAX))
+    return words
+
+
 def reference_matters(root, slot, settings):
     """Check that the reference of any other censoring pass changes the reports of a root."""
     profile = root["pdp"]
     words = model.detect_root(profile, slot, settings)
-    floor = max(settings["floor"], 1)
     for _, count, total in [(0, model.POINTS, sum(profile))] + root["passes"]:
         if count == 0 or (count, total) == (root["n"], root["S"]):
             continue
-        level = settings["alpha"] * max(total, count * floor)
-        found = []
-        for v in range(model.window_count(settings["n_cs"])):
-            index = slot * model.window_count(settings["n_cs"]) + v
-            if index >= model.MAX_INDEX:
-                break
-            values = [profile[b] for b in model.window_bins(v, settings["n_cs"])]
-            peak = max(values)
-            if peak * count * 256 > level:
-                found.append((index << 26) | (values.index(peak) << 22) | min(peak, model.PEAK_MAX))
-        if found == words:
+        if window_words(profile, slot, settings, count, total) == words:
             return False
     return True
+
+
+def hidden_sum_bits(root, slot, settings):
+    """Return the bits that, inverted in every sample added to the censoring
+    sums, leave the reports of a root unchanged."""
+    profile = root["pdp"]
+    words = model.detect_root(profile, slot, settings)
+    hidden = []
+    for bit in range(SUM_BITS):
+        count = len(profile)
+        total = sum(x ^ (1 << bit) for x in profile)
+        for _ in range(model.CENSOR_PASSES):
+            kept = [x for x in profile if x * count * 256 <= settings["tau"] * total]
+            if not kept:
+                break
+            finished = len(kept) == count
+            count = len(kept)
+            total = sum(x ^ (1 << bit) for x in kept)
+            if finished:
+                break
+        if window_words(profile, slot, settings, count, total) == words:
+            hidden.append(bit)
+    return hidden
 
 
 def check_corners(case, traces):
@@ -556,6 +591,10 @@ def check_corners(case, traces):
                 if model.detect_root(root["pdp"], slot, other) == model.detect_root(root["pdp"], slot, trace["settings"]):
                     raise AssertionError("held_settings occasion %d root %d: the other occasion's settings give "
                                          "the same reports" % (number, slot))
+    if case.name == "small_pdp":
+        hidden = hidden_sum_bits(traces[0]["roots"][0], 0, traces[0]["settings"])
+        if hidden:
+            raise AssertionError("small_pdp: bits %s of the censoring sums leave the reports unchanged" % (hidden,))
     if case.name == "rounding":
         for number, (occasion, trace) in enumerate(zip(case.occasions, traces)):
             hidden = boundary_changes(trace, trace["settings"], occasion.boundary)

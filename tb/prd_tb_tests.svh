@@ -754,6 +754,10 @@
       end
     end
     run_case_occasions();
+
+    // PDP of a few LSB, where every low bit of the censoring sum moves the level
+    configure_case("small_pdp");
+    run_case_occasions();
   endtask
 
   task automatic test_zero_delay();

@@ -1,0 +1,80 @@
+#!/usr/bin/env python3
+"""Read-path slack report and pin map on bad inputs"""
+
+import argparse
+import pathlib
+import shutil
+import sys
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "checks"))
+
+from bad_inputs import ROOT, expect, fake_tool, run_check  # noqa: E402
+
+RESULTS = ROOT / "build/flow/results/sky130hd/pangani_prd/base"
+SLACK = "flow/read_path_slack.py"
+PIN_MAP = "flow/pin_map.py"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Show that the read-path slack report and the pin map fail "
+                                                 "on bad inputs")
+    parser.add_argument("placed", nargs="?", type=pathlib.Path, default=RESULTS / "3_place.odb")
+    parser.add_argument("--floorplan", type=pathlib.Path, default=RESULTS / "2_floorplan.odb")
+    parser.add_argument("--work", type=pathlib.Path, default=ROOT / "build/tests/read_path_slack")
+    arguments = parser.parse_args()
+
+    work = arguments.work.resolve()
+    shutil.rmtree(work, ignore_errors=True)
+    work.mkdir(parents=True)
+    for database in (arguments.placed, arguments.floorplan):
+        if not database.is_file():
+            print("FAIL cannot run: database %s is missing" % database)
+            print("0 passed, 1 failed")
+            return 1
+    placed = arguments.placed.resolve()
+    results = []
+
+    # The placed database as it is, which must give a figure for every stage
+    status, last, output = run_check(SLACK, [placed, "--work", work / "placed"])
+    good = status == 0 and last.startswith("PASS read_path_slack") and output.count("read_path_slack: stage ") == 6
+    results.append(good)
+    print("%s placed database: exit %d, %s" % ("ok  " if good else "MISS", status, last), flush=True)
+
+    # Missing database
+    status, last, _ = run_check(SLACK, [work / "absent.odb", "--work", work / "absent"])
+    expect(results, "missing database", status, last, ["no file"])
+
+    # Constraints without clocks leave every stage unconstrained
+    unclocked = work / "unclocked.sdc"
+    unclocked.write_text("set_max_transition 0.5 [current_design]\n")
+    status, last, _ = run_check(SLACK, [placed, "--sdc", unclocked, "--work", work / "unclocked"])
+    expect(results, "constraints without clocks", status, last, ["stage 1 has no constrained path",
+                                                                 "no constrained path from an SRAM pin"])
+
+    # A session that runs past its time limit
+    status, last, _ = run_check(SLACK, [placed, "--timeout", "2", "--work", work / "slow"])
+    expect(results, "time-out", status, last, ["timed out after 2 s"])
+
+    # An OpenROAD that crashes
+    crash = fake_tool(work / "crash", "openroad", "echo 'Signal 11 received'; exit 139")
+    status, last, _ = run_check(SLACK, [placed, "--work", work / "crash_run"], path="%s:/usr/bin:/bin" % crash)
+    expect(results, "crashing openroad", status, last, ["the session failed"])
+
+    # Pin map of a floorplan, whose pins are not placed yet
+    status, last, _ = run_check(PIN_MAP, [arguments.floorplan.resolve(), "--pins", work / "pins.rst",
+                                          "--macros", work / "macros.rst"])
+    expect(results, "pin map of a floorplan", status, last, ["not placed"])
+
+    # Pin map of a missing database
+    status, last, _ = run_check(PIN_MAP, [work / "absent.odb", "--pins", work / "pins.rst",
+                                          "--macros", work / "macros.rst"])
+    expect(results, "pin map of a missing database", status, last, ["no database"])
+
+    passed = sum(results)
+    print("%d passed, %d failed" % (passed, len(results) - passed), flush=True)
+    return 0 if results and all(results) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -101,8 +101,9 @@ proc prd_check_macros {} {
   puts "check: [llength $macros] macros placed, fixed, on the grid, inside the core and apart"
 }
 
-# Stop when a supply pin is on no supply net, or a supply net is not one piece
-proc prd_check_supplies {} {
+# Stop when a supply pin is on no supply net, or a supply net is not one piece.
+# The grid check needs legal rows, so it waits until after detailed placement.
+proc prd_check_supplies {{grid 1}} {
   set block [ord::get_db_block]
   set open 0
   foreach inst [$block getInsts] {
@@ -120,6 +121,10 @@ proc prd_check_supplies {} {
   }
   if {$open} {
     prd_fail "$open supply pins are unconnected"
+  }
+  if {!$grid} {
+    puts "check: every supply pin is connected"
+    return
   }
   foreach net {VPWR VGND} {
     if {[catch {check_power_grid -net $net} message]} {

@@ -30,16 +30,24 @@ STAGES = {
         "targets": ["clean_floorplan", "do-floorplan"],
         "result": "2_floorplan.odb",
     },
-    "place": {
+    "gp": {
         "after": "floorplan",
-        "inputs": ["flow/place.mk", "flow/scan.tcl", "flow/pins.tcl", "flow/padding.tcl",
-                   "flow/procs.tcl", "flow/check_place_stage.tcl", "flow/report_timing.tcl"] + CONSTRAINTS,
-        "targets": ["clean_place", "do-place"],
+        "inputs": ["flow/place.mk", "flow/place_*.tcl", "flow/scan.tcl", "flow/pins.tcl", "flow/padding.tcl",
+                   "flow/procs.tcl", "flow/check_*_stage.tcl", "flow/report_timing.tcl"] + CONSTRAINTS,
+        "targets": ["clean_place", "do-3_1_place_gp_skip_io", "do-3_2_place_iop", "do-3_3_place_gp"],
+        "result": "3_3_place_gp.odb",
+    },
+    "place": {
+        "after": "gp",
+        "inputs": [],
+        "targets": ["do-3_4_place_resized", "do-3_5_place_dp", "do-3_place", "do-3_place.sdc"],
+        "stale": ["3_4_place_resized.odb", "3_5_place_dp.odb", "3_place.odb", "3_place.sdc"],
         "result": "3_place.odb",
     },
     "cts": {
         "after": "place",
-        "inputs": ["flow/cts.mk", "flow/cts_pre.tcl", "flow/cts_post.tcl", "flow/padding.tcl"],
+        "inputs": ["flow/cts.mk", "flow/cts_pre.tcl", "flow/cts_post.tcl", "flow/clock_procs.tcl",
+                   "flow/padding.tcl"],
         "targets": ["clean_cts", "do-cts"],
         "result": "4_cts.odb",
     },
@@ -74,7 +82,7 @@ STAGES = {
         "result": "6_final.gds",
     },
 }
-TIMED = ("floorplan", "place", "cts", "grt")
+TIMED = ("floorplan", "gp", "place", "cts", "grt", "route", "eco")
 
 
 def rtl_files():
@@ -102,9 +110,12 @@ def stage_hash(name):
 
 
 def orfs(targets, variables=()):
-    command = ["make", "-C", os.environ["FLOW_HOME"],
+    # Drop the calling make's flags: under make -j its job server would run these targets side by side
+    environment = {key: value for key, value in os.environ.items()
+                   if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES")}
+    command = ["make", "-C", environment["FLOW_HOME"],
                f"DESIGN_CONFIG={PROJECT}/flow/config.mk", f"WORK_HOME={BUILD}"]
-    subprocess.run(command + list(variables) + targets, check=True)
+    subprocess.run(command + list(variables) + targets, check=True, env=environment)
 
 
 def report_timing(stage):
@@ -114,7 +125,7 @@ def report_timing(stage):
                        f"PRD_TIMING_ODB={STAGES[stage]['result']}",
                        f"PRD_TIMING_SDC={PROJECT}/constraints/{mode}.sdc",
                        f"PRD_TIMING_REPORT=prd_timing_{stage}_{mode}.txt",
-                       f"PRD_CLOCK_TREE_BUILT={int(stage not in ('floorplan', 'place'))}"])
+                       f"PRD_CLOCK_TREE_BUILT={int(stage not in ('floorplan', 'gp', 'place'))}"])
 
 
 PATCHES = {"eco": ("eco.tcl", "5_4_eco"), "antenna": ("antenna.tcl", "5_5_antenna")}
@@ -154,6 +165,9 @@ def main():
     print(f"stage: running {args.stage} ({wanted[:12]})")
     if os.path.exists(stamp):
         os.remove(stamp)
+    for name in stage.get("stale", []):
+        if os.path.exists(os.path.join(RESULTS, name)):
+            os.remove(os.path.join(RESULTS, name))
     if args.stage in ("eco", "antenna"):
         patch(args.stage)
     else:

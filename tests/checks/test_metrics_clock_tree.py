@@ -8,7 +8,7 @@ from metrics_test import PROJECT, RESULTS, BadInputTest  # noqa: E402
 
 test = BadInputTest("test_metrics_clock_tree")
 sdc = os.path.join(PROJECT, "constraints/func.sdc")
-placed = os.path.join(RESULTS, "3_place.odb")
+placed = sys.argv[1] if len(sys.argv) > 1 else os.path.join(RESULTS, "3_place.odb")
 
 # Missing SPEF
 test.expect_fail("missing SPEF", "clock_tree.py",

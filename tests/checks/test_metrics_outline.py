@@ -24,16 +24,32 @@ odb.dbBox_create(pin, layer, die.xMax() - height, box.yMin(), die.xMax(), box.yM
 odb.write_db(database, sys.argv[2])
 """
 
+# Add a ninth SRAM macro, unplaced, to the floorplan
+ADD_MACRO = """
+import sys
+import odb
+database = odb.dbDatabase.create()
+odb.read_db(database, sys.argv[1])
+block = database.getChip().getBlock()
+macro = next(inst for inst in block.getInsts() if inst.getMaster().isBlock())
+odb.dbInst_create(block, macro.getMaster(), "extra_sram")
+odb.write_db(database, sys.argv[2])
+"""
+
 test = BadInputTest("test_metrics_outline")
 floorplan = os.path.join(RESULTS, "2_floorplan.odb")
-placed = os.path.join(RESULTS, "3_place.odb")
+placed = sys.argv[1] if len(sys.argv) > 1 else os.path.join(RESULTS, "3_place.odb")
 
 # Missing database
 test.expect_fail("missing database", "outline.py", [test.path("none.odb")], "no database")
 
 if test.require(floorplan, placed):
-    # Placed database given as the floorplan: buffers push utilization past 46%
-    test.expect_fail("placed database as the floorplan", "outline.py", [placed, placed], "utilization")
+    # Ninth macro in the floorplan: about 4.5% more of the core in use
+    crowded = test.path("ninth_macro.odb")
+    if test.openroad(ADD_MACRO, floorplan, crowded):
+        test.expect_fail("ninth macro in the floorplan", "outline.py", [crowded, placed], "utilization")
+    else:
+        test.item("ninth macro in the floorplan", False, "could not write the changed database")
 
     # Stream pin on the east edge
     moved = test.path("moved_pin.odb")

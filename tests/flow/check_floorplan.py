@@ -1,5 +1,6 @@
 # Floorplan and scan check
 
+import argparse
 import fnmatch
 import os
 import re
@@ -168,7 +169,7 @@ def check_macros(block, settings):
                      abs(distance - MACRO_EDGE_UM) <= SPACING_TOLERANCE_UM, f"{distance:.2f} um")
 
 
-def check_keepouts(block):
+def check_keepouts(block, legalized):
     print("check_floorplan: keep-outs", flush=True)
     halo = int(HALO_UM * block.getDbUnitsPerMicron())
     grown = []
@@ -183,9 +184,18 @@ def check_keepouts(block):
 
     rows = [row for row in block.getRows() if inside(row.getBBox())]
     item("no row inside a macro halo", not rows, f"{len(rows)} rows")
-    cells = [inst.getName() for inst in block.getInsts()
+    cells = [inst for inst in block.getInsts()
              if not inst.getMaster().isBlock() and inst.isPlaced() and inside(inst.getBBox())]
-    item("no cell inside a macro halo", not cells, f"{len(cells)} cells" + (f", first {cells[0]}" if cells else ""))
+    if legalized:
+        names = [inst.getName() for inst in cells]
+        item("no cell inside a macro halo", not names, f"{len(names)} cells" + (f", first {names[0]}" if names else ""))
+    else:
+        # Before legalization a cell may still lie in a halo, and detailed placement
+        # will move it onto a row. Only a fixed cell there would stay.
+        names = [inst.getName() for inst in cells if inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER")]
+        item("no fixed cell inside a macro halo", not names, f"{len(names)} cells" + (f", first {names[0]}" if names else ""))
+        print(f"check_floorplan: {len(cells) - len(names)} movable cells in a halo before detailed placement",
+              flush=True)
     soft = [blockage for blockage in block.getBlockages() if blockage.isSoft()]
     item("soft blockages over the macro channels", len(soft) >= 14, f"{len(soft)} blockages")
 
@@ -381,16 +391,23 @@ def check_layers(block, settings):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: check_floorplan.py RESULTS_DIR CONFIG")
-    results, config = sys.argv[1:]
-    print(f"check_floorplan: {results} against {config}", flush=True)
-    settings = read_settings(config)
-    floorplan = read_block(f"{results}/2_floorplan.odb")
+    parser = argparse.ArgumentParser()
+    parser.add_argument("results")
+    parser.add_argument("config")
+    parser.add_argument("placed", nargs="?")
+    parser.add_argument("--global-placement", action="store_true",
+                        help="the placed database is not legalized yet")
+    arguments = parser.parse_args()
+    placed_path = arguments.placed or f"{arguments.results}/3_place.odb"
+    stage = "global" if arguments.global_placement else "detailed"
+    print(f"check_floorplan: {arguments.results} and {os.path.basename(placed_path)} ({stage} placement) "
+          f"against {arguments.config}", flush=True)
+    settings = read_settings(arguments.config)
+    floorplan = read_block(f"{arguments.results}/2_floorplan.odb")
     check_floorplan(floorplan, settings)
-    placed = read_block(f"{results}/3_place.odb")
+    placed = read_block(placed_path)
     check_macros(placed, settings)
-    check_keepouts(placed)
+    check_keepouts(placed, not arguments.global_placement)
     check_pins(placed, settings)
     check_chains(placed)
     check_layers(placed, settings)

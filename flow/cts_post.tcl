@@ -1,6 +1,15 @@
 # Pangani-PRD timing repair after the tree
 
 source $::env(PRD_FLOW_DIR)/padding.tcl
+source $::env(PRD_FLOW_DIR)/clock_procs.tcl
+
+# Give far flip-flops of a leaf net buffers of their own. The SRAM interface
+# registers stand at the macro faces, away from the rest of their gate's
+# registers, and a leaf spread over 590 um gave ten flip-flops 161 ps of clock
+# slew at tt.
+set split [prd_split_far_leaves 150 100 prd_leaf_clock]
+puts "cts: $split leaf buffers added"
+detailed_placement
 
 # Read the constraints again so that port budgets count from the built tree
 set ::clock_tree_built 1

@@ -4,39 +4,135 @@ source $::env(PRD_FLOW_DIR)/padding.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set halo [expr {int($::env(PRD_MACRO_HALO) * $dbu)}]
+set row_height [expr {int(2.72 * $dbu)}]
+set core_box [$block getCoreArea]
+set far_count 0
 
-# Collect the unit clock gates, whose clock input is the clk_core port itself
-set root [$block findNet clk_core]
-set gates {}
-foreach iterm [$root getITerms] {
-  set inst [$iterm getInst]
-  if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
-    lappend gates $inst
+# Flip-flop and macro clock pins below a clock net, through any clock gates
+proc prd_clock_leaves {net kind} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match sky130_fd_sc_hd__sdlclkp_* [$master getName]]} {
+      set out [[$inst findITerm GCLK] getNet]
+      if {$out ne "NULL"} {
+        lappend points {*}[prd_clock_leaves $out $kind]
+      }
+    } elseif {[$master isBlock] ? $kind eq "macro" : $kind eq "flop"} {
+      lassign [$iterm getAvgXY] found x y
+      lappend points [list $x $y]
+    }
+  }
+  return $points
+}
+
+proc prd_median {values} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+proc prd_place {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# Collect every clock gate of clk_core by the kind of load it drives
+set unit_gates {}
+set port_gates {}
+foreach inst [$block getInsts] {
+  if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} continue
+  set input [[$inst findITerm CLK] getNet]
+  set output [[$inst findITerm GCLK] getNet]
+  if {$input eq "NULL" || $output eq "NULL"} continue
+  set macro_pins {}
+  foreach iterm [$output getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend macro_pins $iterm
+    }
+  }
+  if {[llength $macro_pins] == 1} {
+    lappend port_gates [list $inst [lindex $macro_pins 0]]
+  } elseif {[$input getName] eq "clk_core"} {
+    lappend unit_gates $inst
   }
 }
-if {[llength $gates] == 0} {
-  error "cts: no unit clock gate found on clk_core"
+if {[llength $unit_gates] == 0 || [llength $port_gates] == 0} {
+  error "cts: found [llength $unit_gates] unit gates and [llength $port_gates] SRAM port gates"
 }
 
-# Stand the unit gates in two rows just inside the core above the clk_core pin.
-# The plan keeps the idle tree short: only the root up to these gates toggles
-# between occasions, so they sit at the clock entry, not inside their units.
-set pin [lindex [[$block findBTerm clk_core] getBPins] 0]
-set pin_box [$pin getBBox]
-set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set core [$block getCoreArea]
-set row_height [expr {int(2.72 * $dbu)}]
-set pitch [expr {int(12 * $dbu)}]
-set columns [expr {([llength $gates] + 1) / 2}]
-set left [expr {$pin_x - ($columns - 1) * $pitch / 2}]
-set bottom [expr {[$core yMin] + 4 * $row_height}]
-set index 0
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
-  set x [expr {$left + ($index % $columns) * $pitch}]
-  set y [expr {$bottom + ($index / $columns) * 2 * $row_height}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  puts "cts: unit gate [$inst getName] at [format {%.1f %.1f} [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]"
-  incr index
+# Stand each gate on clk_core at the median of the registers below it, so that
+# its branch starts where its unit is and only the trunk toggles while it is shut
+foreach inst $unit_gates {
+  set leaves [prd_clock_leaves [[$inst findITerm GCLK] getNet] flop]
+  if {[llength $leaves] == 0} {
+    set leaves [prd_clock_leaves [[$inst findITerm GCLK] getNet] macro]
+  }
+  set x [prd_median [lmap point $leaves {lindex $point 0}]]
+  set y [prd_median [lmap point $leaves {lindex $point 1}]]
+  prd_place $inst $x $y
+  puts [format "cts: gate %-40s at %7.1f %7.1f for %d clock pins" [$inst getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $leaves]]
 }
+
+# Stand each SRAM port gate on the logic band in front of its macro. A clock pin
+# on the far face gets a buffer beside it, fed round the macro's near edge, so
+# that the unit's tree stays inside the band.
+source $::env(PRD_FLOW_DIR)/clock_procs.tcl
+set band_y [expr {([$core_box yMin] + [$core_box yMax]) / 2}]
+foreach pair $port_gates {
+  lassign $pair inst pin
+  set macro [[$pin getInst] getBBox]
+  lassign [$pin getAvgXY] found x y
+  set band_side [expr {[$macro yMax] < $band_y ? "top" : "bottom"}]
+  set pin_side [expr {$y > ([$macro yMin] + [$macro yMax]) / 2 ? "top" : "bottom"}]
+  set front [expr {$band_side eq "top" ? [$macro yMax] + $halo + $row_height : [$macro yMin] - $halo - $row_height}]
+  if {$pin_side ne $band_side} {
+    set far_y [expr {$pin_side eq "top" ? [$macro yMax] + $halo + $row_height : [$macro yMin] - $halo - $row_height}]
+    set far_x [expr {$x < ([$macro xMin] + [$macro xMax]) / 2 ? [$macro xMin] - $halo - 2 * $row_height : [$macro xMax] + $halo + 2 * $row_height}]
+    set buffer [prd_buffer_loads sky130_fd_sc_hd__clkbuf_16 [list $pin] [expr {double($x) / $dbu}] \
+      [expr {double($far_y) / $dbu}] prd_macro_clock_[incr far_count]]
+    set x $far_x
+    puts "cts: [[$pin getInst] getName]/[[$pin getMTerm] getName] on the far face, driven by [$buffer getName]"
+  }
+  prd_place $inst $x $front
+  puts [format "cts: gate %-40s at %7.1f %7.1f for %s" [$inst getName] \
+    [expr {double($x) / $dbu}] [expr {double($front) / $dbu}] [[$pin getMTerm] getName]]
+}
+
+# Drive the tree from a strong buffer at the clk_core pin. Without it the port
+# drove 0.3 pF of trunk wire with 0.79 ns of slew at ss.
+set port_net [$block findNet clk_core]
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set root_y [expr {[[$block getCoreArea] yMin] + 2 * $row_height}]
+set root [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] prd_clock_root]
+set trunk [odb::dbNet_create $block prd_clock_trunk]
+$trunk setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $trunk
+}
+[$root findITerm A] connect $port_net
+[$root findITerm X] connect $trunk
+prd_place $root $root_x $root_y
+puts [format "cts: root buffer at %.1f %.1f" [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
+
+# Size up each gate that drives a tree. The weakest gate took 0.74 ns at ss to
+# drive the transform unit's tree.
+set strong [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+set sized 0
+foreach inst [$block getInsts] {
+  if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output ne "NULL" && [llength [$output getITerms]] > 9} {
+    $inst swapMaster $strong
+    incr sized
+  }
+}
+puts "cts: $sized clock gates sized to sdlclkp_4"
+
 detailed_placement

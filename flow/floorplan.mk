@@ -10,6 +10,7 @@ export TAPCELL_TCL = $(PRD_FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(PRD_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(PRD_FLOW_DIR)/check_supplies.tcl
 export MACRO_PLACE_HALO = 10 10
+export PRD_MACRO_HALO = $(firstword $(MACRO_PLACE_HALO))
 
 # Pin edges
 export PRD_PINS_WEST = s_axis_* clk_stream rst_stream_n

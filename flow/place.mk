@@ -11,3 +11,6 @@ export PRE_DETAIL_PLACE_TCL = $(PRD_FLOW_DIR)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(PRD_FLOW_DIR)/check_place_stage.tcl
 export IO_PLACER_H = met3
 export IO_PLACER_V = met2
+export POST_GLOBAL_PLACE_TCL = $(PRD_FLOW_DIR)/place_gp_post.tcl
+export PRE_RESIZE_TCL = $(PRD_FLOW_DIR)/place_resize_pre.tcl
+export POST_RESIZE_TCL = $(PRD_FLOW_DIR)/place_resize_post.tcl

@@ -88,7 +88,7 @@ checks: finish
 	$(PYTHON) checks/read_to_lane.py --work $(CHECKS)/read_to_lane --json $(CHECKS)/read_to_lane.json
 	$(PYTHON) checks/clock_tree.py $(RESULTS)/6_final.odb constraints/func.sdc --spef $(RESULTS)/6_final.spef \
 	  --work $(CHECKS)/clock_tree --json $(CHECKS)/clock_tree.json
-	$(PYTHON) checks/idle_power.py $(RESULTS)/6_final.v --spef $(RESULTS)/6_final.spef --busy-ns 30000 \
+	$(PYTHON) checks/idle_power.py $(RESULTS)/6_final.v --spef $(RESULTS)/6_final.spef \
 	  --work $(CHECKS)/idle_power --json $(CHECKS)/idle_power.json
 
 # Each own check, shown failing on bad inputs

@@ -7,6 +7,7 @@ import os
 import re
 import subprocess
 import sys
+import time
 import tomllib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -32,6 +33,7 @@ SRAM_MODEL = os.path.join(PROJECT, "rtl/models/sky130_sram_1kbyte_1rw1r_32x256_8
 MACRO = "sky130_sram_1kbyte_1rw1r_32x256_8"
 SCOPE = "idle_power_probe/bench/dut"
 LEAD_IN_NS = 10
+SEGMENTS_PER_THREAD = 2
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
 
 measurement = metric.Measurement("idle_power", "%", f"idle standard-cell power at most {TARGET_PCT}% of busy")
@@ -178,56 +180,81 @@ def dump(simulator, label, stop_ns, from_ns, arguments, work):
     errors = [line for line in log.splitlines() if re.search(r"BENCH FAIL|%Error|\bERROR\b", line)]
     if errors:
         raise metric.Miss(f"{label} simulation: {errors[0].strip()}")
-    match = re.search(r"WINDOW close \S+ ns beats (\d+) words (\d+) summaries (\d+) requests (\d+)", log)
-    if not match or not os.path.isfile(saif):
+    opened = re.search(r"^WINDOW open (\S+) ns$", log, re.MULTILINE)
+    match = re.search(r"^WINDOW close (\S+) ns beats (\d+) words (\d+) summaries (\d+) requests (\d+)$", log,
+                      re.MULTILINE)
+    if not opened or not match or not os.path.isfile(saif):
         raise metric.Miss(f"{label} simulation ended without its dump (status {status})")
-    traffic = dict(zip(("beats", "words", "summaries", "requests"), map(int, match.groups())))
+    if abs(float(opened.group(1)) - from_ns) > 0.05 or abs(float(match.group(1)) - stop_ns) > 0.05:
+        raise metric.Miss(f"{label} simulation dumped from {opened.group(1)} to {match.group(1)} ns, "
+                          f"not from {from_ns} to {stop_ns} ns")
+    traffic = dict(zip(("beats", "words", "summaries", "requests"), map(int, match.groups()[1:])))
     return saif, traffic
 
 
-def saif_window(early, late, window_saif):
-    """Write the activity between two dumps of the same simulator as one SAIF file.
+def saif_window(pairs, window_saif):
+    """Write the activity between pairs of dumps of the same simulator as one SAIF file.
 
     The SAIF writer counts every net that is high when the dump starts as a
-    toggle and gives the duration from time 0. Both dumps therefore start at the
-    same time before the window and list the same nets in the same order, and
-    the high time and toggle count of each net in the window are the differences.
+    toggle and gives the duration from time 0. Both dumps of a pair therefore
+    start at the same time before the segment and list the same nets in the same
+    order, and the high time and toggle count of each net in the segment are the
+    differences. The window is the sum of its segments.
     """
     net = re.compile(r"(\s*\(\S+) \(T0 \d+\) \(T1 (\d+)\) \(TZ 0\) \(TX 0\) \(TB 0\) \(TC (\d+)\)\)$")
     nets = 0
-    duration = None
+    durations = None
     tops = 0
-    with open(early) as first, open(late) as second, open(window_saif, "w") as out:
-        for number, (line_early, line_late) in enumerate(zip(first, second), 1):
-            # Keep the probe's scope and drop the packages, which OpenSTA cannot read
-            if line_late.startswith(" (INSTANCE "):
-                tops += 1
+    files = [open(path) for pair in pairs for path in pair]
+    try:
+        with open(window_saif, "w") as out:
+            for number, lines in enumerate(zip(*files), 1):
+                # Keep the probe's scope and drop the packages, which OpenSTA cannot read
+                if lines[1].startswith(" (INSTANCE "):
+                    tops += 1
+                if tops > 1:
+                    continue
+                matches = [net.match(line.rstrip("\n")) for line in lines]
+                if all(matches) and len({match.group(1) for match in matches}) == 1:
+                    if durations is None:
+                        raise metric.Miss(f"{pairs[0][1]} line {number}: activity before the duration")
+                    high = 0
+                    toggles = 0
+                    for index, duration in enumerate(durations):
+                        early, late = matches[2 * index], matches[2 * index + 1]
+                        segment_high = int(late.group(2)) - int(early.group(2))
+                        segment_toggles = int(late.group(3)) - int(early.group(3))
+                        if segment_high < 0 or segment_high > duration or segment_toggles < 0:
+                            raise metric.Miss(f"{pairs[index][1]} line {number}: activity before {pairs[index][0]}'s")
+                        high += segment_high
+                        toggles += segment_toggles
+                    out.write(f"{matches[0].group(1)} (T0 {sum(durations) - high}) (T1 {high}) (TZ 0) (TX 0) (TB 0) "
+                              f"(TC {toggles}))\n")
+                    nets += 1
+                elif all(line.startswith("(DURATION ") for line in lines):
+                    ends = [int(line.split()[1].rstrip(")")) for line in lines]
+                    durations = [ends[index + 1] - ends[index] for index in range(0, len(ends), 2)]
+                    out.write(f"(DURATION {sum(durations)})\n")
+                elif not any(matches) and all(line == lines[0] for line in lines):
+                    out.write(lines[0])
+                else:
+                    raise metric.Miss(f"the dumps of {window_saif} differ in structure at line {number}")
+            if any(handle.readline() for handle in files):
+                raise metric.Miss(f"the dumps of {window_saif} differ in length")
             if tops > 1:
-                continue
-            match_early = net.match(line_early.rstrip("\n"))
-            match_late = net.match(line_late.rstrip("\n"))
-            if match_early and match_late and match_early.group(1) == match_late.group(1):
-                high = int(match_late.group(2)) - int(match_early.group(2))
-                toggles = int(match_late.group(3)) - int(match_early.group(3))
-                if duration is None or high < 0 or high > duration or toggles < 0:
-                    raise metric.Miss(f"{late} line {number}: activity before {early}'s")
-                out.write(f"{match_late.group(1)} (T0 {duration - high}) (T1 {high}) (TZ 0) (TX 0) (TB 0) "
-                          f"(TC {toggles}))\n")
-                nets += 1
-            elif line_early.startswith("(DURATION ") and line_late.startswith("(DURATION "):
-                duration = int(line_late.split()[1].rstrip(")")) - int(line_early.split()[1].rstrip(")"))
-                out.write(f"(DURATION {duration})\n")
-            elif line_early == line_late and not match_early:
-                out.write(line_late)
-            else:
-                raise metric.Miss(f"{early} and {late} differ in structure at line {number}")
-        if first.readline() or second.readline():
-            raise metric.Miss(f"{early} and {late} differ in length")
-        if tops > 1:
-            out.write(")\n")
-    if not nets or not duration:
-        raise metric.Miss(f"no net activity or duration in {late}")
+                out.write(")\n")
+    finally:
+        for handle in files:
+            handle.close()
+    if not nets or not durations or min(durations) <= 0:
+        raise metric.Miss(f"no net activity or duration in the dumps of {window_saif}")
     return nets
+
+
+def segments(start, end, count):
+    """Split a window at whole nanoseconds into at most count segments."""
+    bounds = [start + round(index * (end - start) / count) for index in range(count)] + [end]
+    return [(bounds[index], bounds[index + 1]) for index in range(count) if bounds[index + 1] > bounds[index]]
 
 
 def power_script(arguments, saif):
@@ -316,6 +343,9 @@ def body(arguments):
     status, log = run_logged([simulator, f"+{arguments.test}", f"+period_ns={arguments.period_ns}"],
                              os.path.join(work, "full_simulation.log"), arguments.timeout)
     figures = bench_figures(log)
+    occasions = len(re.findall(r"^\S+ ns: occasion \d+ reported", log, re.MULTILINE))
+    if not occasions:
+        raise metric.Miss("the testbench reports no occasion of the sustained workload")
     names = {"busy": (settings["from_ns"], settings["to_ns"]), "idle": ("idle_start_ns", "idle_end_ns")}
     windows = {}
     for label, (start, end) in names.items():
@@ -324,39 +354,56 @@ def body(arguments):
         if None in values or values[1] <= values[0]:
             raise metric.Miss(f"the testbench gives no {label} window ({start}, {end})")
         windows[label] = values
-    if arguments.busy_ns:
-        windows["busy"][1] = min(windows["busy"][1], windows["busy"][0] + arguments.busy_ns)
-        measurement.note(f"busy window shortened to {arguments.busy_ns} ns")
     measurement.details["windows_ns"] = windows
 
-    # Dump to each end of both windows
-    measurement.note(f"running to each end of both windows with SAIF dumps from {LEAD_IN_NS} ns before it")
+    # Split the busy window so that its dumps run side by side
+    parts = {"busy": segments(*windows["busy"], SEGMENTS_PER_THREAD * arguments.threads),
+             "idle": [tuple(windows["idle"])]}
+    measurement.details["segments_ns"] = parts
     points = {}
-    for label, (start, end) in windows.items():
-        points[f"{label}_start"] = (start, start)
-        points[f"{label}_end"] = (end, start)
+    for label, spans in parts.items():
+        for index, (start, end) in enumerate(spans):
+            points[f"{label}{index}_end"] = (end, start)
+    for label, spans in parts.items():
+        for index, (start, end) in enumerate(spans):
+            points[f"{label}{index}_start"] = (start, start)
+
+    # Dump to each end of every segment, the long runs first
+    measurement.note(f"busy window {windows['busy'][0]} to {windows['busy'][1]} ns in {len(parts['busy'])} "
+                     f"segments, idle window {windows['idle'][0]} to {windows['idle'][1]} ns")
+    measurement.note(f"running to each end of every segment with a SAIF dump from {LEAD_IN_NS} ns before its start, "
+                     f"{len(points)} runs on {arguments.threads} threads")
+    dumps = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.threads) as pool:
-        jobs = {name: pool.submit(dump, simulator, name, stop, start, arguments, work)
+        jobs = {pool.submit(dump, simulator, name, stop, start, arguments, work): name
                 for name, (stop, start) in points.items()}
-        dumps = {name: job.result() for name, job in jobs.items()}
-    traffic = {label: dumps[f"{label}_end"][1] for label in windows}
-    for label, (start, end) in windows.items():
+        for job in concurrent.futures.as_completed(jobs):
+            dumps[jobs[job]] = job.result()
+            measurement.note(f"dump {jobs[job]} done, {len(dumps)} of {len(points)}, "
+                             f"{time.time() - measurement.started:.0f} s")
+    traffic = {}
+    for label, spans in parts.items():
+        traffic[label] = {key: sum(dumps[f"{label}{index}_end"][1][key] for index in range(len(spans)))
+                          for key in ("beats", "words", "summaries", "requests")}
+        start, end = windows[label]
         measurement.note(f"{label} window {start} to {end} ns: {traffic[label]['beats']} stream beats, "
                          f"{traffic[label]['words']} report words, {traffic[label]['summaries']} summaries, "
                          f"{traffic[label]['requests']} register requests")
-    # Expect report words in the whole busy window, and stream beats in a shortened one
-    if not arguments.busy_ns and traffic["busy"]["words"] == 0:
-        raise metric.Miss("no report word in the busy window")
-    if traffic["busy"]["beats"] == 0 and traffic["busy"]["words"] == 0:
-        raise metric.Miss("no stream beat or report word in the busy window")
+    measurement.details["traffic"] = traffic
+
+    # Expect every summary of the workload in the busy window and no traffic in the idle window
+    if traffic["busy"]["summaries"] != occasions:
+        raise metric.Miss(f"the busy window holds {traffic['busy']['summaries']} of the {occasions} summaries "
+                          f"of the workload")
     if any(traffic["idle"][key] for key in ("beats", "words", "requests")):
         raise metric.Miss(f"traffic in the idle window: {traffic['idle']}")
 
-    # Subtract the dumps at the start from those at the end
+    # Subtract the dumps at the start of each segment from those at its end
     activity = {}
-    for label in windows:
+    for label, spans in parts.items():
         activity[label] = os.path.join(work, f"{label}_window.saif")
-        nets = saif_window(dumps[f"{label}_start"][0], dumps[f"{label}_end"][0], activity[label])
+        pairs = [(dumps[f"{label}{index}_start"][0], dumps[f"{label}{index}_end"][0]) for index in range(len(spans))]
+        nets = saif_window(pairs, activity[label])
         measurement.note(f"{label} window activity on {nets} nets in {activity[label]}")
 
     measurement.note(f"power at {CORNER} in OpenROAD")
@@ -387,9 +434,8 @@ measurement_parser.add_argument("--config", default="signoff/pangani_prd.toml", 
 measurement_parser.add_argument("--tb", default=os.path.join(PROJECT, "tb"), help="testbench folder")
 measurement_parser.add_argument("--test", default="test=workload")
 measurement_parser.add_argument("--period-ns", default="12.5")
-measurement_parser.add_argument("--busy-ns", type=float, help="shorten the busy window to this length")
 measurement_parser.add_argument("--work", default="/tmp/idle_power", help="build, log and SAIF folder")
-measurement_parser.add_argument("--threads", type=int, default=4)
+measurement_parser.add_argument("--threads", type=int, default=4, help="simulations and build jobs at once")
 measurement_parser.add_argument("--timeout", type=int, default=3600, help="seconds for each run")
 measurement_parser.add_argument("--keep-dumps", action="store_true", help="keep the SAIF dumps")
 

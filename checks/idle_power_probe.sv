@@ -42,13 +42,15 @@ module idle_power_probe;
   int summaries = 0;
   int requests = 0;
 
-  always @(posedge bench.clk_stream) begin
+  // Sample the handshakes at the falling edge. At the rising edge the netlist's
+  // flip-flops and this block run in the same time step, in no fixed order.
+  always @(negedge bench.clk_stream) begin
     if (in_window && bench.s_axis_tvalid && bench.s_axis_tready) begin
       beats++;
     end
   end
 
-  always @(posedge bench.clk_core) begin
+  always @(negedge bench.clk_core) begin
     if (in_window && bench.rpt_valid && bench.rpt_ready) begin
       words++;
       if (bench.rpt_last) begin

@@ -230,9 +230,10 @@ fix at RTL freeze.
 
 At 45% the die would be 2,332.38 x 1,871.51 um (4.365 mm²), within 0.2 um of the current one. The
 placed figure is higher because placement adds port, repair and tie buffers. The script took 3 s.
-``tests/checks/test_metrics_outline.py`` gives it a missing database, the placed database in place
-of the floorplan (utilization 46.8%), and a placed database in which ``s_axis_tvalid`` has been
-moved to the east edge.
+``tests/checks/test_metrics_outline.py`` gives it a missing database, a floorplan with a ninth
+SRAM macro (utilization 49.5%), and a placed database in which ``s_axis_tvalid`` has been moved
+to the east edge. The placed database passed as the floorplan no longer fails at global
+placement, where utilization is only 46.6%, so the ninth macro took its place.
 
 
 Gated flip-flops
@@ -374,10 +375,13 @@ sustained workload, from a gate-level simulation of the netlist and OpenSTA insi
 typical corner (``tt_025C_1v80``). You give it the final netlist with its SPEF, or a placed
 database, whose wires are then estimated from placement::
 
-   python3 checks/idle_power.py $RESULTS/6_final.v --spef $RESULTS/6_final.spef --busy-ns 30000 \
+   python3 checks/idle_power.py $RESULTS/6_final.v --spef $RESULTS/6_final.spef \
        --work build/checks/idle_power --json build/checks/idle_power.json
-   python3 checks/idle_power.py $RESULTS/4_cts.odb --busy-ns 30000 \
+   python3 checks/idle_power.py $RESULTS/3_place.odb --threads 3 \
        --work build/checks/idle_power --json build/checks/idle_power.json
+
+``--threads`` sets both the jobs of the simulator build and the simulations that run at once, and
+it is 4 unless you give it.
 
 The script goes through these steps.
 
@@ -391,16 +395,19 @@ The script goes through these steps.
    SRAM model in ``rtl/models`` and ``checks/idle_power_probe.sv``, which instantiates the
    testbench and dumps activity as SAIF. The build is kept while its inputs are unchanged.
 #. It runs ``+test=workload`` (the ``workload`` of the ``[power]`` table in
-   ``signoff/pangani_prd.toml``) on the netlist. The testbench must pass, and it prints the figures
-   that bound the windows. The busy window runs from ``busy_start_ns`` to ``busy_end_ns``, from
-   the last beat of the first occasion to the last summary word of four back-to-back occasions.
-   ``--busy-ns`` shortens it from its start. The idle window runs from ``idle_start_ns`` to
+   ``signoff/pangani_prd.toml``) on the netlist. The testbench must pass, report at least one
+   occasion and print the figures that bound the windows. The busy window runs from
+   ``busy_start_ns`` to ``busy_end_ns``, from the last beat of the first occasion to the last
+   summary word of four back-to-back occasions. The idle window runs from ``idle_start_ns`` to
    ``idle_end_ns``, 30 µs with the clocks running after the last summary word.
-#. It runs the testbench four times at once, to the start and to the end of each window, each with
-   a SAIF dump that opens 10 ns before the window's start. The activity of the window is the
-   difference between the two dumps. The idle window must contain no stream beat, report word or
-   register request. The busy window must contain report words, or stream beats when it is
-   shortened.
+#. It splits the busy window at whole nanoseconds into two segments for each thread. It then runs
+   the testbench to the start and to the end of every segment and of the idle window, each run with
+   a SAIF dump that opens 10 ns before the start of its segment. Every dump must open and close at
+   its planned time. The busy window must hold the summary word of every occasion that the
+   testbench reported, and the idle window must contain no stream beat, report word or register
+   request.
+#. The activity of a segment is the difference between its two dumps, and the activity of a window
+   is the sum over its segments.
 #. It reads each window's SAIF with ``read_saif -scope idle_power_probe/bench/dut``, the SPEF and
    the SDC, and runs ``report_power``. At least 95% of the pins must take their activity from the
    SAIF. Standard-cell power is the total less the macro and pad groups, so the SRAMs are left out.
@@ -408,45 +415,74 @@ The script goes through these steps.
 The ratio of idle to busy standard-cell power must be at most 15%.
 
 The dumps are subtracted because Verilator's SAIF writer counts every net that is high when the
-dump opens as one toggle, and it gives the duration from time 0. Both dumps of a window open at the
-same time, so these terms cancel. Flip-flops and the clock gate latch switch in the time step of
-their clock edge, and the nonblocking assignments keep a flip-flop behind a clock buffer or gate
-from taking the value that another flip-flop loads at the same edge.
+dump opens as one toggle, and it gives the duration from time 0. Both dumps of a segment open at the
+same time, so these terms cancel. A window split into segments gives the same activity as one dump
+over the whole window. On ``3_place.odb``, a 60 µs window dumped whole and in three segments gave
+the same high time and toggle count on every net of the block, and only the probe's own counters
+differed.
 
-On ``6_final.v`` with ``6_final.spef`` and the busy window shortened to its first 30 µs, the
-check passes with a ratio of **4.3%**. Every pin took its activity from the SAIF in both windows.
+Flip-flops and the clock gate latch switch in the time step of their clock edge, and the
+nonblocking assignments keep a flip-flop behind a clock buffer or gate from taking the value that
+another flip-flop loads at the same edge. For the same reason the probe counts handshakes at the
+falling clock edge. At the rising edge it runs in the same time step as the netlist's flip-flops
+and in no fixed order, and it then missed the last summary word of the workload.
 
-.. list-table:: ``6_final.v`` with its SPEF, ``tt_025C_1v80``, power in mW
+On ``3_place.odb`` over the whole busy window (223,587 to 2,624,257 ns), the check passes with a
+ratio of **1.5%**. The busy window held 1,668 stream beats, 13 report words with all four summary
+words and 3 register requests. Every pin took its activity from the SAIF in both windows. The placed
+database has no clock tree yet, so its clock group holds only the clock gates. The final netlist
+has not been measured over the whole busy window. An earlier version of the script measured it over
+the first 30 µs of the busy window only (run 06), and those figures are given for comparison.
+
+.. list-table:: Standard-cell power at ``tt_025C_1v80`` in mW
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 18 18 18 18
 
    * - Group
-     - Idle (30 µs)
-     - Busy (first 30 µs)
+     - ``3_place.odb`` idle
+     - ``3_place.odb`` busy (whole window)
+     - ``6_final.v`` idle
+     - ``6_final.v`` busy (first 30 µs)
    * - clock
+     - 0.033
+     - 1.213
      - 1.782
-     - 12.698
+     - 12.817
    * - sequential
      - 0.310
-     - 10.295
+     - 10.008
+     - 0.310
+     - 10.283
    * - combinational
+     - 0.293
+     - 30.009
      - 0.285
-     - 32.059
+     - 32.264
    * - standard cells
+     - 0.636
+     - 41.230
      - 2.377
-     - 55.053
+     - 55.363
    * - macros (left out)
      - 0.076
+     - 4.679
+     - 0.076
      - 4.715
+   * - ratio
+     - 1.5%
+     -
+     - 4.3%
+     -
 
-The build of the simulator takes about 6.5 minutes on four threads, and the netlist passes
-``+test=workload`` in 15 s. With the build in place the whole measurement took 118 s. A SAIF dump
-slows Verilator from about 140 µs of the workload per second to about 1 µs per second while the
-block is busy, so the full busy window of 2.4 ms would take about 40 minutes, which is why the
-command above uses ``--busy-ns``. The first 30 µs of the busy window carry stream beats and the
-correlation of the first occasion but no report word, because the summaries come at the end of each
-occasion. The idle clock power is mostly the clock tree ahead of the unit clock gates and the
-ungated registers that the specification lets run between occasions.
+On ``3_place.odb`` with three threads the whole measurement took 15.7 minutes. The simulator build
+took 5.7 minutes and the netlist passed ``+test=workload`` in 16 s. The twelve dumps of the busy
+window and the two of the idle window took 9.2 minutes, in two rounds of about 4.5 minutes. A
+dump runs at about 1.5 µs of the busy workload per second, against about 230 µs per second without
+one, so a single dump over the 2.4 ms of the busy window would take about 27 minutes. About two
+thirds of that time goes to the SAIF writer's hash-table lookup of each net that changes, and
+compiler options did not shorten it. Subtracting the dumps took 12 s and the two power runs 15 s.
+With the build in place the measurement takes about 10 minutes, and more threads shorten the dumps
+in proportion.
 
 ``tests/checks/test_metrics_idle_power.py`` builds four flip-flops in a chain with the script's own
 models, the second behind a clock buffer, the third behind a clock gate and the fourth behind the
@@ -454,9 +490,40 @@ gate and a second buffer. The data must move one stage per clock edge and stop b
 while its enable is low. The same test with the flip-flop models changed to blocking assignments
 must fail, and it does, because the data then passes every stage in one edge. The script is also
 given a netlist without a SPEF, a netlist with a cell that has no model and a sign-off configuration
-without a power window. Last, the enable of every unit and SRAM clock gate is tied high in a copy of
-``6_final.odb``, and the whole measurement on it must fail with a ratio above 15%. ``--quick``
-leaves this case out. This last case is a miss at present. With the gates held open the testbench
-fails on the netlist (six wrong report words from 1.03 ms on), so the script stops before it
-measures power and the expected reason is not seen. Some registers behind the unit gates rely on
-the gate to hold their value.
+without a power window. With ``--quick`` the test stops there and takes about 25 s.
+
+Without ``--quick`` the test changes two copies of the database it is given. In the first, every
+flip-flop behind a clock gate is moved onto the clock ahead of the gate, through any buffers and one
+gate at a time, and a ``mux2`` selected by that gate's enable (``GATE``, or ``GATE`` or ``SCE`` for
+a scan gate) feeds the flip-flop its own output while the gate would be closed. The function is
+kept, but these flip-flops are clocked between occasions. The script must fail on this copy twice.
+With a busy window from ``busy_end_ns`` to ``idle_start_ns`` it must find that the window holds
+no summary word, and the whole measurement must give a ratio above 15%. In the second copy, the
+enable of every unit and SRAM clock gate is tied high, and the whole measurement must again give a
+ratio above 15%.
+
+The table gives the result on ``3_place.odb`` with ``--threads 3``. The test took 27 minutes, most
+of it in two simulator builds and the whole measurement on the first copy. In that copy 4,346 of
+the 4,444 flip-flops were moved past 107 clock gates, with 8,188 multiplexers, and the testbench
+passed on it.
+
+.. list-table:: Bad inputs on ``3_place.odb``
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Input
+     - Script's result
+     - Test
+   * - busy window from ``busy_end_ns`` to ``idle_start_ns``
+     - the busy window holds 0 of the 4 summaries of the workload
+     - pass
+   * - gated flip-flops clocked while idle
+     - 28.4% above 15.0% (14.018 mW idle, 13.680 mW of it sequential, over 49.318 mW busy)
+     - pass
+   * - unit clock gates held open
+     - the testbench did not pass on the netlist (report word 4 wrong, six errors)
+     - miss
+
+The last case is a miss. With the gates held open the testbench fails on the netlist, so the script
+stops before it measures power and the expected reason is not seen. Some registers behind the unit
+gates rely on the gate to hold their value.

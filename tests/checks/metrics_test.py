@@ -5,6 +5,7 @@ import os
 import subprocess
 import sys
 import tempfile
+import threading
 
 PROJECT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 RESULTS = os.path.join(PROJECT, "build/flow/results/sky130hd/pangani_prd/base")
@@ -25,11 +26,25 @@ class BadInputTest:
         figure_file = self.path(f"{label.replace(' ', '_')}.json")
         command = [sys.executable, os.path.join(PROJECT, "checks", script)] + arguments + ["--json", figure_file]
         print(f"{self.name}: {label}: {' '.join(command[1:])}", flush=True)
-        try:
-            result = subprocess.run(command, capture_output=True, text=True, timeout=timeout_s, cwd=PROJECT)
-            output = result.stdout.strip().splitlines()
-            status = result.returncode
-        except subprocess.TimeoutExpired:
+
+        # Pass the script's lines on as they come, since a gate-level run takes many minutes
+        output = []
+        timed_out = threading.Event()
+        child = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.DEVNULL, text=True, cwd=PROJECT)
+
+        def stop():
+            timed_out.set()
+            child.kill()
+
+        timer = threading.Timer(timeout_s, stop)
+        timer.start()
+        for line in child.stdout:
+            if line.strip():
+                output.append(line.strip())
+                print(f"    {line.rstrip()}", flush=True)
+        status = child.wait()
+        timer.cancel()
+        if timed_out.is_set():
             output = []
             status = None
         last = output[-1] if output else "(no output)"
@@ -66,6 +81,11 @@ class BadInputTest:
                                 capture_output=True, text=True, timeout=600)
         if result.returncode != 0:
             print(result.stdout[-2000:], result.stderr[-2000:], flush=True)
+        else:
+            # Show what the snippet did
+            for line in result.stdout.splitlines():
+                if line.strip() and not line.startswith("["):
+                    print(f"{self.name}: {line.strip()}", flush=True)
         return result.returncode == 0
 
     def finish(self):

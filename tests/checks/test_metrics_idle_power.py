@@ -1,5 +1,6 @@
 # Bad inputs for the idle power measurement
 
+import argparse
 import os
 import re
 import subprocess
@@ -35,6 +36,90 @@ for inst in block.getInsts():
         enable.connect(high)
         opened += 1
 print(f"opened {opened} clock gates")
+odb.write_db(database, sys.argv[2])
+"""
+
+# Move every gated flip-flop onto the clock ahead of its gates. A multiplexer
+# for each gate on the way, selected by that gate's enable, feeds the flip-flop
+# its own output while the gate would be closed, so the function is kept but
+# the clock of every such flip-flop runs between occasions.
+BYPASS_GATES = """
+import re
+import sys
+import odb
+database = odb.dbDatabase.create()
+odb.read_db(database, sys.argv[1])
+block = database.getChip().getBlock()
+multiplexer = database.findMaster("sky130_fd_sc_hd__mux2_1")
+either = database.findMaster("sky130_fd_sc_hd__or2_1")
+if multiplexer is None or either is None:
+    sys.exit("no mux2_1 or or2_1 master")
+
+def driver(net):
+    for pin in net.getITerms() if net is not None else []:
+        if pin.isOutputSignal():
+            return pin
+    return None
+
+def new_net(name):
+    net = odb.dbNet_create(block, name)
+    net.setSigType("SIGNAL")
+    return net
+
+def new_cell(master, name, near):
+    cell = odb.dbInst_create(block, master, name)
+    cell.setLocation(*near.getLocation())
+    cell.setPlacementStatus("PLACED")
+    return cell
+
+# Enable of each gate, with SCE ORed in for a scan gate
+enables = {}
+def enable_of(gate):
+    if gate.getName() in enables:
+        return enables[gate.getName()]
+    net = gate.findITerm("GATE").getNet()
+    scan = gate.findITerm("SCE")
+    if scan is not None and scan.getNet() is not None:
+        both = new_cell(either, f"bypass_or_{len(enables)}", gate)
+        both.findITerm("A").connect(net)
+        both.findITerm("B").connect(scan.getNet())
+        net = new_net(f"bypass_enable_{len(enables)}")
+        both.findITerm("X").connect(net)
+    enables[gate.getName()] = net
+    return net
+
+# Walk each flip-flop up through buffers to its gate, one gate at a time
+flops = [cell for cell in block.getInsts() if re.match(r"sky130_fd_sc_hd__s?df", cell.getMaster().getName())]
+moved = set()
+added = 0
+for flop in flops:
+    clock = flop.findITerm("CLK")
+    while True:
+        source = driver(clock.getNet())
+        while source is not None and re.match(r"sky130_fd_sc_hd__(clk)?buf_", source.getInst().getMaster().getName()):
+            source = driver(source.getInst().findITerm("A").getNet())
+        if source is None or "dlclkp" not in source.getInst().getMaster().getName():
+            break
+        gate = source.getInst()
+        output = flop.findITerm("Q")
+        if output.getNet() is None:
+            output.connect(new_net(f"bypass_q_{added}"))
+        data = flop.findITerm("D")
+        choice = new_cell(multiplexer, f"bypass_mux_{added}", flop)
+        choice.findITerm("A1").connect(data.getNet())
+        choice.findITerm("A0").connect(output.getNet())
+        choice.findITerm("S").connect(enable_of(gate))
+        selected = new_net(f"bypass_d_{added}")
+        choice.findITerm("X").connect(selected)
+        data.disconnect()
+        data.connect(selected)
+        clock.disconnect()
+        clock.connect(gate.findITerm("CLK").getNet())
+        moved.add(flop.getName())
+        added += 1
+print(f"moved {len(moved)} of {len(flops)} flip-flops ahead of {len(enables)} clock gates, {added} multiplexers")
+if not moved:
+    sys.exit("no gated flip-flop")
 odb.write_db(database, sys.argv[2])
 """
 
@@ -132,10 +217,15 @@ def four_flops(test, label, edit=None):
     return lines[-1:] == ["FOUR PASS"]
 
 
+parser = argparse.ArgumentParser(description="Show the idle power measurement failing on bad inputs.")
+parser.add_argument("database", nargs="?", default=os.path.join(RESULTS, "6_final.odb"))
+parser.add_argument("--quick", action="store_true", help="leave out the gate-level measurements")
+parser.add_argument("--threads", default="4", help="threads of each gate-level measurement")
+arguments = parser.parse_args()
+final = arguments.database
+quick = arguments.quick
+
 test = BadInputTest("test_metrics_idle_power")
-arguments = [argument for argument in sys.argv[1:] if argument != "--quick"]
-final = arguments[0] if arguments else os.path.join(RESULTS, "6_final.odb")
-quick = "--quick" in sys.argv[1:]
 
 # Flip-flop models against a race on derived clocks
 test.item("four flip-flops shift one stage per edge", four_flops(test, "four flops") is True)
@@ -166,15 +256,34 @@ if test.require(final):
     test.expect_fail("configuration without a power window", "idle_power.py",
                      [final, "--config", config, "--work", test.path("config")], "no [power] window")
 
-    # Every unit clock gate held open; this runs the whole gate-level measurement
-    opened = test.path("open_gates.odb")
     if quick:
-        print("test_metrics_idle_power: unit clock gates held open: not run (--quick)", flush=True)
-    elif test.openroad(OPEN_GATES, final, opened):
-        test.expect_fail("unit clock gates held open", "idle_power.py",
-                         [opened, "--busy-ns", "30000", "--work", test.path("open_gates")], "above 15",
-                         timeout_s=3600)
+        print("test_metrics_idle_power: short busy window, gated clocks running, gates held open: not run (--quick)",
+              flush=True)
     else:
-        test.item("unit clock gates held open", False, "could not write the changed database")
+        bypassed = test.path("bypass_gates.odb")
+        if test.openroad(BYPASS_GATES, final, bypassed):
+            # Busy window from the last summary to the idle window, which holds no summary
+            config = test.path("short_window.toml")
+            with open(config, "w") as handle:
+                handle.write('[power]\nworkload = "test=workload"\nfrom_ns = "busy_end_ns"\nto_ns = "idle_start_ns"\n')
+            test.expect_fail("busy window without the summaries", "idle_power.py",
+                             [bypassed, "--config", config, "--threads", arguments.threads,
+                              "--work", test.path("bypass_gates")], "summaries of the workload", timeout_s=3600)
+
+            # Gated flip-flops clocked between occasions; this runs the whole measurement
+            test.expect_fail("gated flip-flops clocked while idle", "idle_power.py",
+                             [bypassed, "--threads", arguments.threads, "--work", test.path("bypass_gates")],
+                             "above 15", timeout_s=3 * 3600)
+        else:
+            test.item("gated flip-flops clocked while idle", False, "could not write the changed database")
+
+        # Every unit clock gate held open
+        opened = test.path("open_gates.odb")
+        if test.openroad(OPEN_GATES, final, opened):
+            test.expect_fail("unit clock gates held open", "idle_power.py",
+                             [opened, "--threads", arguments.threads, "--work", test.path("open_gates")],
+                             "above 15", timeout_s=3 * 3600)
+        else:
+            test.item("unit clock gates held open", False, "could not write the changed database")
 
 test.finish()

@@ -69,9 +69,18 @@ global_route -start_incremental
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 5 -cap_margin 5 -verbose
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup_margin 0.05 -hold_margin 0.05 -verbose
-report_worst_slack -max
-report_worst_slack -min
+
+# Repair timing only where the extracted wires miss it. With the incremental
+# route open, repair_timing can stop on a net whose route tree it cannot rebuild
+# (RSZ-0074), so it does not run on a layout that needs nothing.
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+puts "eco: worst slack on extracted wires, setup $setup ns, hold $hold ns"
+if {$setup < 0.05 || $hold < 0.05} {
+  repair_timing -setup_margin 0.05 -hold_margin 0.05 -verbose
+  report_worst_slack -max
+  report_worst_slack -min
+}
 
 # Legalize what changed
 prd_legalize

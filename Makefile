@@ -106,6 +106,7 @@ check-tests-placed: $(PLACED_STAGE)
 	$(PYTHON) tests/checks/test_metrics_outline.py $(PLACED)
 	$(PYTHON) tests/checks/test_metrics_clock_tree.py $(PLACED)
 	$(PYTHON) tests/checks/test_metrics_idle_power.py $(PLACED) --quick
+	$(PYTHON) tests/flow/test_read_path_slack.py $(PLACED) --work build/tests/read_path_slack
 
 # Hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC
 handoff: finish
@@ -113,8 +114,9 @@ handoff: finish
 
 # Read each hand-off view back with the tool that takes it at chip level
 .PHONY: handoff-check pin-map
-handoff-check:
+handoff-check: handoff
 	$(PYTHON) flow/handoff_readback.py --views build/handoff --work build/handoff_readback
+	$(PYTHON) tests/flow/test_handoff_readback.py --views build/handoff
 
 # Pin map and macro positions of the final layout, which the documents include
 pin-map: finish

@@ -80,14 +80,11 @@ tool must be allowed to reach a pin through an obstruction of its own layer.
 Static IR drop
 --------------
 
-The specification allows a static drop of 3% of the supply on each rail, 54 mV at 1.8 V, from the
-chip's supply to any cell. The drops of the chip grid and of the block's grid add. The block takes
-0.5% (9 mV) of the budget, so the chip grid may drop at most 2.5% (45 mV) between its supply and
-the block's met5 pins. The block's own drop is measured with ideal supplies at its met5 pins,
-every macro counted as 5 mW (an estimate) and the cells at the activity of the workload. Run 06
-measured 0.58 mV (0.03%) on the same grid, so the share leaves a margin of about 15 times for the
-macro estimate and for activity. On the final layout the drop is ``[final-run]``. The block's
-sign-off still holds it to the whole 3%, so the 0.5% share rests on the measured figure.
+The block's drop is measured with ideal supplies at its met5 pins, every macro counted as 5 mW (an
+estimate) and the cells at the activity of the workload. The specification allows 3% of the
+supply on each rail, 54 mV at 1.8 V, and the final layout drops ``[final-run]``. The drop of the
+chip's grid up to the met5 pins adds to the block's own, so your budget for the chip grid should
+allow for the block's measured figure.
 
 
 Clocks
@@ -95,7 +92,8 @@ Clocks
 
 All three clocks are asynchronous to one another, and each enters through its own port with a
 ``sky130_fd_sc_hd__clkbuf_8`` assumed as the driver. Every unit of ``clk_core`` has a clock gate
-next to the clock entry, and every SRAM port has its own gate, so the tree is deep. Port budgets
+at the head of its branch, beside its registers, registers with an enable sit behind a second
+gate, and every SRAM port has its own gate, so the tree is deep. Port budgets
 count from the mean clock arrival at the block's registers. The chip's registers that talk to the
 block should therefore see their clock at the time it reaches the block's clock port plus the mean
 insertion delay in the table.
@@ -267,5 +265,4 @@ Known weaknesses
 * The SRAM figures rest on a typical-only view (see `SRAM timing view`_).
 * The supply pins can be reached only through the LEF's met5 obstruction (see `Supplies and power
   grid`_).
-* The block's share of the IR-drop budget is not a sign-off bar of its own (see `Static IR drop`_).
 * Sign-off items still open on the final layout: ``[final-run]``.

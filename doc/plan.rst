@@ -767,8 +767,11 @@ The band between the rows follows the data from west to east:
 #. detector, register file and register port, at the east edge
 
 ``clk_core`` enters on the south edge in the channel between RT1 and PDP0 (about 1,060 to 1,120 um
-from the west edge), near the middle of the band. The unit clock gates stand at the north end of
-that channel, so the gated branches start close to the root.
+from the west edge), near the middle of the band. A ``clkbuf_16`` at the pin drives the trunk into
+the band. Each unit clock gate stands at the median of its own registers, at the head of its unit's
+branch, and each SRAM port gate stands on the band in front of its macro. A macro clock pin on the
+face away from the band gets a clock buffer beside it. The registers and drivers that feed only
+SRAM input pins stand in front of those pins.
 
 .. list-table::
    :header-rows: 1
@@ -805,8 +808,8 @@ Clock gating and idle power
 ===========================
 
 Every unit that can idle has its own clock gate (``prd_clock_gate``, which wraps
-``sky130_fd_sc_hd__sdlclkp`` with its test enable on ``scan_en``), placed near the clock root at the
-mouth of the south channel. The ten unit gates of ``clk_core`` and their enables are:
+``sky130_fd_sc_hd__sdlclkp`` with its test enable on ``scan_en``), placed at the head of its unit's
+branch beside the unit's registers. The ten unit gates of ``clk_core`` and their enables are:
 
 .. list-table::
    :header-rows: 1

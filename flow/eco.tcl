@@ -42,13 +42,15 @@ proc prd_legalize {} {
   }
 }
 
-# Time against the routed wires, extracted at each corner as sign-off does
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-foreach {corner model} {slow max fast min} {
-  define_process_corner -ext_model_index 0 $model
-  extract_parasitics -ext_model_file $rules.$model.calibre
-  write_spef $::env(RESULTS_DIR)/prd_eco_$corner.spef
-  read_spef -corner $corner $::env(RESULTS_DIR)/prd_eco_$corner.spef
+# Time against the routed wires, as the route stage's timing report extracted
+# them at each corner. Extraction in this session would reorder the wires into
+# shapes that the detailed router then rejects (DRT-1010, non-orthogonal wire).
+foreach corner {slow fast} {
+  set spef $::env(RESULTS_DIR)/prd_timing_$corner.spef
+  if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(RESULTS_DIR)/5_3_fillcell.odb]} {
+    error "eco: no extracted $corner SPEF of the routed database; run the route stage's timing report"
+  }
+  read_spef -corner $corner $spef
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_worst_slack -max

@@ -65,7 +65,7 @@ STAGES = {
     },
     "eco": {
         "after": "route",
-        "inputs": ["flow/eco.tcl", "flow/padding.tcl"],
+        "inputs": ["flow/eco.tcl", "flow/padding.tcl", "flow/clock_procs.tcl"],
         "targets": None,
         "result": "5_4_eco.odb",
     },

@@ -73,36 +73,34 @@ unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 5 -cap_margin 5 -verbose
 set_case_analysis 0 [get_ports test_mode]
 
-# Break each net whose slew at an SRAM pin is still within 5% of the limit with
-# a buffer where its route turns from the channel onto the macro's face, or in
-# the middle of its loads. Repair only resized the drivers of these nets, which
-# run about 1 mm from the band round the macros, and buffering them failed on
-# the open incremental route.
+# Break each net whose slew at an SRAM pin is still within 5% of the limit, and
+# whose route turns from a channel onto the macro's far face, with a buffer at
+# the turn. Repair only resized the drivers of these nets, which run about 1 mm
+# from the band round the macros, and buffering them failed on the open
+# incremental route. A net that runs along the face from a driver beside it is
+# left alone: a buf_8 among its loads made it slower (0.48 to 0.545 ns).
 set split 0
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name == sky130_sram_1kbyte_1rw1r_32x256_8" *] \
     -filter "direction == input"] {
-  if {[get_property $pin slew_max] <= 0.475} continue
+  set slew [get_property $pin slew_max]
+  if {$slew <= 0.475} continue
   set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [string match prd_eco_sram_* [[$driver getInst] getName]]} continue
   lassign [$driver getAvgXY] found driver_x driver_y
   set loads {}
-  set sum_x 0
   set sum_y 0
   foreach iterm [$net getITerms] {
     if {$iterm eq $driver} continue
     lappend loads $iterm
     lassign [$iterm getAvgXY] found x y
-    incr sum_x $x
     incr sum_y $y
   }
-  set load_x [expr {$sum_x / [llength $loads]}]
   set load_y [expr {$sum_y / [llength $loads]}]
-  set x [expr {abs($driver_y - $load_y) > 100 * $dbu ? $driver_x : $load_x}]
-  prd_buffer_loads sky130_fd_sc_hd__buf_8 $loads [expr {double($x) / $dbu}] [expr {double($load_y) / $dbu}] \
+  if {abs($driver_y - $load_y) <= 100 * $dbu} continue
+  prd_buffer_loads sky130_fd_sc_hd__buf_8 $loads [expr {double($driver_x) / $dbu}] [expr {double($load_y) / $dbu}] \
     prd_eco_sram_[incr split]
-  puts [format "eco: %s at %.3f ns, its net split by prd_eco_sram_%d" [get_full_name $pin] \
-    [get_property $pin slew_max] $split]
+  puts [format "eco: %s at %.3f ns, its net split by prd_eco_sram_%d" [get_full_name $pin] $slew $split]
 }
 
 # Repair timing only where the extracted wires miss it. With the incremental

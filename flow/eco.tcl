@@ -73,20 +73,26 @@ unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 5 -cap_margin 5 -verbose
 set_case_analysis 0 [get_ports test_mode]
 
-# Break each net whose slew at an SRAM pin is still within 5% of the limit, and
-# whose route turns from a channel onto the macro's far face, with a buffer at
-# the turn. Repair only resized the drivers of these nets, which run about 1 mm
-# from the band round the macros, and buffering them failed on the open
-# incremental route. A net that runs along the face from a driver beside it is
-# left alone: a buf_8 among its loads made it slower (0.48 to 0.545 ns).
+# Break each net whose slew at a pin is still within 5% of the limit, and whose
+# route turns from the band or a channel onto a macro's far face, with a buffer
+# at the turn. Repair only resized the drivers of these nets, which run up to
+# 1 mm round the macros, and buffering them failed on the open incremental
+# route. A net that runs along the face from a driver beside it is left alone:
+# a buf_8 among its loads made it slower (0.48 to 0.545 ns).
 set split 0
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name == sky130_sram_1kbyte_1rw1r_32x256_8" *] \
-    -filter "direction == input"] {
+set slow_pins {}
+foreach pin [get_pins -hierarchical * -filter "direction == input"] {
   set slew [get_property $pin slew_max]
-  if {$slew <= 0.475} continue
+  if {$slew > 0.475} {
+    lappend slow_pins [list $pin $slew]
+  }
+}
+foreach entry $slow_pins {
+  lassign $entry pin slew
   set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [string match prd_eco_sram_* [[$driver getInst] getName]]} continue
+  if {$driver eq "NULL" || [string match prd_eco_slew_* [[$driver getInst] getName]]} continue
   lassign [$driver getAvgXY] found driver_x driver_y
   set loads {}
   set sum_y 0
@@ -99,8 +105,8 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == sky130_sram_1k
   set load_y [expr {$sum_y / [llength $loads]}]
   if {abs($driver_y - $load_y) <= 100 * $dbu} continue
   prd_buffer_loads sky130_fd_sc_hd__buf_8 $loads [expr {double($driver_x) / $dbu}] [expr {double($load_y) / $dbu}] \
-    prd_eco_sram_[incr split]
-  puts [format "eco: %s at %.3f ns, its net split by prd_eco_sram_%d" [get_full_name $pin] $slew $split]
+    prd_eco_slew_[incr split]
+  puts [format "eco: %s at %.3f ns, its net split by prd_eco_slew_%d" [get_full_name $pin] $slew $split]
 }
 
 # Repair timing only where the extracted wires miss it. With the incremental

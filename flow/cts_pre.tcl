@@ -103,23 +103,27 @@ foreach pair $port_gates {
     [expr {double($x) / $dbu}] [expr {double($front) / $dbu}] [[$pin getMTerm] getName]]
 }
 
-# Drive the tree from a strong buffer at the clk_core pin. Without it the port
-# drove 0.3 pF of trunk wire with 0.79 ns of slew at ss.
-set port_net [$block findNet clk_core]
-set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
-set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set root_y [expr {[[$block getCoreArea] yMin] + 2 * $row_height}]
-set root [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] prd_clock_root]
-set trunk [odb::dbNet_create $block prd_clock_trunk]
-$trunk setSigType CLOCK
-foreach iterm [$port_net getITerms] {
-  $iterm disconnect
-  $iterm connect $trunk
+# Drive each clock's tree from a strong buffer just inside the core at its pin.
+# Without it the clk_core port drove 0.3 pF of trunk wire with 0.79 ns of slew
+# at ss, and the clk_stream port its tree root with 0.51 ns.
+set inset [expr {2 * $row_height}]
+foreach clock {clk_core clk_stream clk_reg} {
+  set port_net [$block findNet $clock]
+  set pin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+  set root_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core_box xMin] + $inset), [$core_box xMax] - $inset)}]
+  set root_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core_box yMin] + $inset), [$core_box yMax] - $inset)}]
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] prd_${clock}_root]
+  set trunk [odb::dbNet_create $block prd_${clock}_trunk]
+  $trunk setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $trunk
+  }
+  [$root findITerm A] connect $port_net
+  [$root findITerm X] connect $trunk
+  prd_place $root $root_x $root_y
+  puts [format "cts: %s root buffer at %.1f %.1f" $clock [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
 }
-[$root findITerm A] connect $port_net
-[$root findITerm X] connect $trunk
-prd_place $root $root_x $root_y
-puts [format "cts: root buffer at %.1f %.1f" [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
 
 # Size up each gate that drives a tree. The weakest gate took 0.74 ns at ss to
 # drive the transform unit's tree.

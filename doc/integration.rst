@@ -82,7 +82,8 @@ Static IR drop
 
 The block's drop is measured with ideal supplies at its met5 pins, every macro counted as 5 mW (an
 estimate) and the cells at the activity of the workload. The specification allows 3% of the
-supply on each rail, 54 mV at 1.8 V, and the final layout drops ``[final-run]``. The drop of the
+supply on each rail, 54 mV at 1.8 V, and the final layout of run 08 drops 0.58 mV (0.03%) on
+VGND and 0.47 mV on VPWR. The drop of the
 chip's grid up to the met5 pins adds to the block's own, so your budget for the chip grid should
 allow for the block's measured figure.
 
@@ -111,24 +112,24 @@ insertion delay in the table.
    * - ``clk_core``
      - 12.5 ns
      - south
-     - ``[final-run]``
-     - ``[final-run]``
-     - ``[final-run]``
+     - 4.440, 5.024, 5.753
+     - 1.712, 1.935, 2.234
+     - 1.313
    * - ``clk_stream``
      - 32.552 ns
      - west
-     - ``[final-run]``
-     - ``[final-run]``
-     - ``[final-run]``
+     - 2.458, 2.673, 2.737
+     - 0.958, 0.998, 1.023
+     - 0.280
    * - ``clk_reg``
      - 50 ns
      - east
-     - ``[final-run]``
-     - ``[final-run]``
-     - ``[final-run]``
+     - 1.251, 1.390, 1.432
+     - 0.486, 0.520, 0.534
+     - 0.181
 
-The figures are measured on the final layout with its SPEF by ``checks/clock_tree.py``, one run
-per clock::
+The figures are measured on the final layout of run 08 with its SPEF by ``checks/clock_tree.py``,
+one run per clock::
 
    python3 checks/clock_tree.py build/flow/results/sky130hd/pangani_prd/base/6_final.odb \
        constraints/func.sdc --spef build/flow/results/sky130hd/pangani_prd/base/6_final.spef \
@@ -217,7 +218,7 @@ stopped. In ``func`` both are 0.
 The lengths, 4,444 flip-flops in all, are those that the placement of the current flow stitched and
 wrote to ``prd_scan_chains.txt`` in its reports. Later stages do not stitch the chains again.
 ``checks/scan_flush.py`` flushes every chain of the final netlist against that report, and on the
-final layout its result is ``[final-run]``.
+final layout of run 08 all eight chains flush.
 
 
 Metal fill and density
@@ -248,11 +249,11 @@ the eight SRAM instances, that the model was written at its corner's voltage and
 that every driver with a load has parasitics. It lists every view as read or not read and fails on
 any error, or any warning while a view is read. It does not judge timing, which sign-off does.
 
-The read-back has run only on views written from the placed database ``3_place.odb`` in the same
-way as ``make handoff``, except that the parasitics were estimated from placement and the GDS was
-streamed from the placed layout. It passed on them. ``tests/flow/test_handoff_readback.py`` shows it failing on a truncated
-Liberty model, a missing SPEF, a LEF without one pin, an SDC that names an unknown port, a
-truncated GDS and a missing ``sta``. On the final views its result is ``[final-run]``.
+On the views of the run 08 layout it read all 11 views and passed (``runs/08/handoff-readback.txt``).
+Each SPEF leaves 741 drivers unannotated, none of them with a load. ``make handoff-check`` then runs
+``tests/flow/test_handoff_readback.py``, which shows the read-back failing on a truncated Liberty
+model, a missing SPEF, a LEF without one pin, an SDC that names an unknown port, a truncated GDS
+and a missing ``sta``.
 
 
 Known weaknesses
@@ -265,4 +266,5 @@ Known weaknesses
 * The SRAM figures rest on a typical-only view (see `SRAM timing view`_).
 * The supply pins can be reached only through the LEF's met5 obstruction (see `Supplies and power
   grid`_).
-* Sign-off items still open on the final layout: ``[final-run]``.
+* Sign-off items still open on the final layout: ``electrical``, 28 clock pins at ss over the
+  0.5 ns slew limit (run 08, see ``signoff/pending``). The block is not signed off.

@@ -1,6 +1,6 @@
-=====================================
+======================================
 07: Clock tree trials on one placement
-=====================================
+======================================
 
 RTL of commit a749fb1 with the placement of the flow of commit 86a1976 (SRAM interface cells at
 the macro faces, ``test_mode`` buffered in placement repair). Each trial ran only the clock tree

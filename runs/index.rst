@@ -72,4 +72,23 @@ without the 1,525,700 um2 of the eight macros.
      - 0
      - 0
      - 473,981
-
+   * - :doc:`07-clock-tree-trials`
+     - RTL a749fb1, placement of 86a1976
+     - 5
+     - clock tree, six trials
+     - +1.33 before repair (trial F)
+     - 0
+     - +0.15 after repair (trial F)
+     - not routed
+     - not routed
+     - not recorded
+   * - :doc:`08-closure`
+     - RTL a749fb1, flow dd3b13c
+     - 5
+     - GDS after four ECO passes, full sign-off (electrical failed)
+     - +2.097 (ss), shift +6.913
+     - 0, shift 0
+     - +0.052 (ff)
+     - 0
+     - 0
+     - 487,710

@@ -81,3 +81,9 @@ max = 48000
 [[goal]]
 figure = "macro_area_um2"
 max = 2032800
+
+# die outline of the frozen RTL at the 45% starting utilization: 2,332.4 x 1,871.5 um
+[[goal]]
+figure = "die_area_um2"
+min = 4320000
+max = 4366000

@@ -109,6 +109,64 @@ foreach entry $slow_pins {
   puts [format "eco: %s at %.3f ns, its net split by prd_eco_slew_%d" [get_full_name $pin] $slew $split]
 }
 
+# Give each clock net whose slew at a pin is within 10% of the limit more
+# drive. A net from a weaker cell gets a clkbuf_16 beside its driver. A net
+# from a clkbuf_16 is held back by its wire, so its loads are grouped by the
+# quadrant they lie in from the driver, and each group gets a clkbuf_16 half
+# way to it. Repair leaves clock nets alone, and in run 08 sign-off failed on
+# clock-gate nets that this report listed at up to 1.09 ns.
+set clock_split 0
+set slow_clocks {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+    set worst [expr {max($worst, $slew)}]
+  }
+  if {$worst > 0.45} {
+    lappend slow_clocks [list $net $worst]
+  }
+}
+foreach entry $slow_clocks {
+  lassign $entry net slew
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    puts [format "eco: clock net %s at %.3f ns has no cell driver, left alone" [$net getName] $slew]
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set strong [expr {[[[$driver getInst] getMaster] getName] eq "sky130_fd_sc_hd__clkbuf_16"}]
+  set groups [dict create]
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    lassign [$iterm getAvgXY] found x y
+    set key [expr {$strong ? "[expr {$x >= $driver_x}][expr {$y >= $driver_y}]" : "all"}]
+    dict lappend groups $key [list $iterm $x $y]
+  }
+  dict for {key members} $groups {
+    set x $driver_x
+    set y $driver_y
+    if {$strong} {
+      set sum_x 0
+      set sum_y 0
+      foreach member $members {
+        incr sum_x [lindex $member 1]
+        incr sum_y [lindex $member 2]
+      }
+      set x [expr {($driver_x + $sum_x / [llength $members]) / 2}]
+      set y [expr {($driver_y + $sum_y / [llength $members]) / 2}]
+    }
+    set loads [lmap member $members {lindex $member 0}]
+    prd_buffer_loads sky130_fd_sc_hd__clkbuf_16 $loads [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+      prd_eco_clock_[incr clock_split]
+    puts [format "eco: clock net %s at %.3f ns, %d loads driven on by prd_eco_clock_%d" [$net getName] $slew \
+      [llength $loads] $clock_split]
+  }
+}
+puts "eco: $clock_split clkbuf_16 added on slow clock nets"
+
 # Repair timing only where the extracted wires miss it. With the incremental
 # route open, repair_timing can stop on a net whose route tree it cannot rebuild
 # (RSZ-0074), so it does not run on a layout that needs nothing.

@@ -205,6 +205,24 @@ foreach inst $changed {
     }
   }
 }
+# The router can stop on a pin of a net that the ECO did not touch (DRT-1231,
+# no access point; run 09 met it on a flip-flop 400 um from every change).
+# The stage then runs the ECO again with that pin listed here, and the wires of
+# its net are taken up too.
+set access_file $::env(RESULTS_DIR)/prd_eco_access_pins.txt
+if {[file exists $access_file]} {
+  set handle [open $access_file]
+  foreach pin [split [string trim [read $handle]] "\n"] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]] eq "NULL"} {
+      error "eco: no pin $pin, which an earlier attempt's router named"
+    }
+    dict set nets [[$iterm getNet] getName] [$iterm getNet]
+    puts "eco: $pin had no access point in an earlier attempt; its net [[$iterm getNet] getName] is rerouted"
+  }
+  close $handle
+}
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

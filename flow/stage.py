@@ -5,6 +5,7 @@ import argparse
 import glob
 import hashlib
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -131,13 +132,51 @@ def report_timing(stage):
 PATCHES = {"eco": ("eco.tcl", "5_4_eco"), "antenna": ("antenna.tcl", "5_5_antenna")}
 
 
+ACCESS_PINS = os.path.join(RESULTS, "prd_eco_access_pins.txt")
+ACCESS_ATTEMPTS = 5
+
+
+def access_pins(log):
+    # Pins that the router stopped on for want of an access point (DRT-1231)
+    if not os.path.exists(log):
+        return []
+    with open(log, errors="replace") as handle:
+        return re.findall(r"DRT-1231\] Pin (\S+) does not have access point", handle.read())
+
+
+def eco_with_access_retries(script, stem):
+    # The ECO's router can stop on a pin of a net that the ECO did not touch.
+    # Run the ECO again with that pin listed, so that its net's wires are taken
+    # up too, and stop after a few attempts or on any other failure.
+    if os.path.exists(ACCESS_PINS):
+        os.remove(ACCESS_PINS)
+    log = os.path.join(BUILD, "logs", "sky130hd", "pangani_prd", "base", f"{stem}.log")
+    listed = []
+    for attempt in range(1, ACCESS_ATTEMPTS + 1):
+        try:
+            orfs(["run"], [f"RUN_SCRIPT={PROJECT}/flow/{script}", f"RUN_LOG_NAME_STEM={stem}"])
+            return
+        except subprocess.CalledProcessError:
+            pins = [pin for pin in access_pins(log) if pin not in listed]
+            if not pins or attempt == ACCESS_ATTEMPTS:
+                raise
+            listed += pins
+            with open(ACCESS_PINS, "w") as handle:
+                handle.write("\n".join(listed) + "\n")
+            print(f"stage: eco attempt {attempt} stopped on {' '.join(pins)} (DRT-1231); running it again",
+                  flush=True)
+
+
 def patch(stage):
     # Patch the routed database, then hand it to the finishing steps as the route result
     script, stem = PATCHES[stage]
     for suffix in ("odb", "sdc"):
         if os.path.exists(os.path.join(RESULTS, f"{stem}.{suffix}")):
             os.remove(os.path.join(RESULTS, f"{stem}.{suffix}"))
-    orfs(["run"], [f"RUN_SCRIPT={PROJECT}/flow/{script}", f"RUN_LOG_NAME_STEM={stem}"])
+    if stage == "eco":
+        eco_with_access_retries(script, stem)
+    else:
+        orfs(["run"], [f"RUN_SCRIPT={PROJECT}/flow/{script}", f"RUN_LOG_NAME_STEM={stem}"])
     for suffix in ("odb", "sdc"):
         shutil.copyfile(os.path.join(RESULTS, f"{stem}.{suffix}"), os.path.join(RESULTS, f"5_route.{suffix}"))
 

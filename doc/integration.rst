@@ -82,7 +82,7 @@ Static IR drop
 
 The block's drop is measured with ideal supplies at its met5 pins, every macro counted as 5 mW (an
 estimate) and the cells at the activity of the workload. The specification allows 3% of the
-supply on each rail, 54 mV at 1.8 V, and the final layout of run 08 drops 0.58 mV (0.03%) on
+supply on each rail, 54 mV at 1.8 V, and the final layout of run 09 drops 0.58 mV (0.03%) on
 VGND and 0.47 mV on VPWR. The drop of the
 chip's grid up to the met5 pins adds to the block's own, so your budget for the chip grid should
 allow for the block's measured figure.
@@ -112,23 +112,23 @@ insertion delay in the table.
    * - ``clk_core``
      - 12.5 ns
      - south
-     - 4.440, 5.024, 5.753
-     - 1.712, 1.935, 2.234
-     - 1.313
+     - 3.928, 5.093, 5.756
+     - 1.519, 1.966, 2.236
+     - 1.828
    * - ``clk_stream``
      - 32.552 ns
      - west
-     - 2.458, 2.673, 2.737
-     - 0.958, 0.998, 1.023
-     - 0.280
+     - 2.652, 2.862, 2.940
+     - 1.022, 1.076, 1.107
+     - 0.288
    * - ``clk_reg``
      - 50 ns
      - east
-     - 1.251, 1.390, 1.432
-     - 0.486, 0.520, 0.534
-     - 0.181
+     - 1.559, 1.587, 1.608
+     - 0.577, 0.593, 0.617
+     - 0.049
 
-The figures are measured on the final layout of run 08 with its SPEF by ``checks/clock_tree.py``,
+The figures are measured on the final layout of run 09 with its SPEF by ``checks/clock_tree.py``,
 one run per clock::
 
    python3 checks/clock_tree.py build/flow/results/sky130hd/pangani_prd/base/6_final.odb \
@@ -218,7 +218,7 @@ stopped. In ``func`` both are 0.
 The lengths, 4,444 flip-flops in all, are those that the placement of the current flow stitched and
 wrote to ``prd_scan_chains.txt`` in its reports. Later stages do not stitch the chains again.
 ``checks/scan_flush.py`` flushes every chain of the final netlist against that report, and on the
-final layout of run 08 all eight chains flush.
+final layout of run 09 all eight chains flush.
 
 
 Metal fill and density
@@ -249,8 +249,8 @@ the eight SRAM instances, that the model was written at its corner's voltage and
 that every driver with a load has parasitics. It lists every view as read or not read and fails on
 any error, or any warning while a view is read. It does not judge timing, which sign-off does.
 
-On the views of the run 08 layout it read all 11 views and passed (``runs/08/handoff-readback.txt``).
-Each SPEF leaves 741 drivers unannotated, none of them with a load. ``make handoff-check`` then runs
+On the views of the run 09 layout it read all 11 views and passed (``runs/09/handoff-readback.txt``).
+Each SPEF leaves 742 drivers unannotated, none of them with a load. ``make handoff-check`` then runs
 ``tests/flow/test_handoff_readback.py``, which shows the read-back failing on a truncated Liberty
 model, a missing SPEF, a LEF without one pin, an SDC that names an unknown port, a truncated GDS
 and a missing ``sta``.
@@ -266,5 +266,6 @@ Known weaknesses
 * The SRAM figures rest on a typical-only view (see `SRAM timing view`_).
 * The supply pins can be reached only through the LEF's met5 obstruction (see `Supplies and power
   grid`_).
-* Sign-off items still open on the final layout: ``electrical``, 28 clock pins at ss over the
-  0.5 ns slew limit (run 08, see ``signoff/pending``). The block is not signed off.
+* The ``clk_core`` tree spreads 1.83 ns at ss (3.93 to 5.76 ns). Sign-off passes, with port
+  registers within 0.38 ns of the mean, but balance the chip's registers that talk to the block
+  to the mean in the table above, not to one register.

@@ -139,7 +139,7 @@ The table gives the worst setup slack of each stage at ss (1.60 V, 100 C) with O
 ``flow/read_path_slack.py`` finds by querying the registers that launch and capture the stage.
 Stages 1 and 2 end or start at SRAM pins, so their figures are estimates (see `SRAM timing view`_).
 The placed column is from ``3_place.odb`` of the current flow, with ideal clocks and wires
-estimated from placement. The final column is from the final layout of run 08 with the clock tree and the
+estimated from placement. The final column is from the final layout of run 09 with the clock tree and the
 slow-corner SPEF of its hand-off views.
 
 .. list-table::
@@ -156,33 +156,33 @@ slow-corner SPEF of its hand-off views.
      - read address and enable registers to the macros' ``addr1`` and ``csb1``, the read clock gates
        and the bank-select control registers
      - +8.885 (estimate)
-     - +8.147 (estimate)
+     - +7.947 (estimate)
    * - 2
      - 1 to 2
      - macro read data (half cycle) and bank-select control to the bank-select and kernel read
        registers
      - +2.889 (estimate)
-     - +3.139 (estimate)
+     - +2.895 (estimate)
    * - 3
      - 2 to 3
      - bank-select registers to the partial products, kernel read register to the kernel delay
      - +3.563
-     - +2.096
+     - +2.409
    * - 4
      - 3 to 4
      - partial products to the sums
      - +5.828
-     - +5.673
+     - +5.742
    * - 5
      - 4 to 5
      - sums to the rounded product in the broadcast register
      - +4.957
-     - +4.899
+     - +4.801
    * - 6
      - 5 to 6
      - broadcast register to the lane input registers, kernel delay to the kernel window entry
      - +7.252
-     - +6.484
+     - +6.386
 
 You get the final column, and the figures of the next section, with::
 
@@ -213,20 +213,20 @@ clock-to-output delay, or its setup time, could grow at ss before the worst SRAM
      - Final
    * - from an SRAM output, worst slack
      - +2.889 ns
-     - +3.139 ns
+     - +2.895 ns
    * - derated clock-to-output on that path
      - 0.395 ns
-     - 0.407 ns
+     - 0.431 ns
    * - to an SRAM input, worst slack
      - +7.820 ns
-     - +7.056 ns
+     - +6.777 ns
 
 
 Idle power
 ==========
 
-Standard-cell power between occasions is 4.5% of that under the sustained workload (2.505 mW
-over 56.204 mW in run 08), over the whole busy window of the workload run, on the final netlist
+Standard-cell power between occasions is 4.5% of that under the sustained workload (2.545 mW
+over 56.543 mW in run 09), over the whole busy window of the workload run, on the final netlist
 with its SPEF at the typical corner. The specification allows 15%. ``checks/idle_power.py`` measures it::
 
    python3 checks/idle_power.py build/flow/results/sky130hd/pangani_prd/base/6_final.v \

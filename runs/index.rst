@@ -92,3 +92,13 @@ without the 1,525,700 um2 of the eight macros.
      - 0
      - 0
      - 487,710
+   * - :doc:`09-release`
+     - RTL a749fb1, flow 015335f
+     - 5
+     - GDS after ECO, full sign-off (SIGNOFF PASS), release 1.0
+     - +0.977 (ss), shift +6.891
+     - 0, shift 0
+     - +0.064 (ff)
+     - 0
+     - 0
+     - 489,792

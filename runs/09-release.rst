@@ -14,9 +14,21 @@ fresh clones with an empty ``build/``, at eight threads:
   gave SIGNOFF PASS and the figures of ``runs/signoff.csv`` (``runs/09/signoff-record-summary.txt``).
   ``make checks`` and ``make handoff-check`` ran on the same database.
 * The release build, a clone of commit 015335f. ``make finish NUM_CORES=8`` ran every stage from
-  synthesis. Before its sign-off step the clone was brought to commit e40f470, which changes only
-  ``runs/`` and ``signoff/pending``, so that the record check compares with that figure file.
-  Its results are not yet recorded here.
+  synthesis in one pass; its ECO stage met the same DRT-1231 stop on the same pin and ran the ECO
+  a second time, as the record build did. Its ``6_final.v``, ``6_final.def`` and ECO timing
+  report are byte for byte those of the record build. Before its sign-off step the clone was
+  brought to commit 1f496ce, which changes only ``README.md``, ``doc/``, ``runs/`` and
+  ``signoff/pending``, so that the record check compares with the recorded figures. ``make
+  signoff NUM_CORES=8`` then found every stage up to date, ran ``signoff run`` and gave SIGNOFF
+  PASS, 29 checks with ``record`` (21 of 21 figures within 2%) and not applicable ``lock``,
+  ``frozen``, ``rebuilt``, ``levels`` and ``faults``, and ``make checks`` passed every own check
+  (``runs/09/signoff-make-signoff-summary.txt``, ``runs/09/own-checks-release.txt``). ``make
+  handoff-check`` wrote and read back the 11 views. ``signoff run signoff/pangani_prd.toml
+  --release -j 8``, run from the working copy at commit 1f496ce on the release build's
+  ``build/``, so that the lock is compared too, gave SIGNOFF PASS with the release bars: 30
+  checks pass, ``lock`` and ``record`` among them, and ``frozen``, ``rebuilt``, ``levels`` and
+  ``faults`` are not applicable (``runs/09/signoff-release-summary.txt``). Release 1.0 is commit
+  1f496ce with this layout.
 
 What changed since run 08
 -------------------------
@@ -193,8 +205,8 @@ mW idle over 56.543 mW busy). ``checks/clock_tree.py``, one run per clock:
      - 0.577, 0.593, 0.617
      - 0.040
 
-``make handoff-check`` wrote the 11 views and read each back (``runs/09/handoff-readback.txt``), and
-its bad-input test passed 7 of 7. ``flow/read_path_slack.py`` on the final layout with the slow
+``make handoff-check`` wrote the 11 views and read each back, and its bad-input test passed 7 of 7;
+on the release build it printed the same view lines (``runs/09/handoff-readback.txt``). ``flow/read_path_slack.py`` on the final layout with the slow
 hand-off SPEF gives the six read-to-lane stages +7.947, +2.895, +2.409, +5.742, +4.801 and +6.386
 ns at ss, and an SRAM arc 2.895 ns of room at ss (``doc/rebanking.rst``).
 
@@ -265,6 +277,10 @@ Not done or not checked
 -----------------------
 
 * The record build's clone was brought forward between stages (above); the release build ran
-  its flow in one pass.
+  its flow in one pass and was brought forward only before its sign-off step.
+* Both builds ran outside the project's working copy, where sign-off finds no lock; the lock was
+  compared by ``signoff lock`` and by the ``--release`` run from the working copy.
+* ``make handoff`` and ``--release`` ran on the same database but not inside one ``make`` call:
+  the hand-off views were written by ``make handoff-check`` beside ``make signoff``.
 * Metal fill is off and density is not checked.
 * The clock-net slew table comes from a script run by hand, not from a flow report.

@@ -13,11 +13,13 @@ that holds a preamble. It is one flat block on sky130hd at 80 MHz with eight
 The picture is the final database of run 09 (macros in grey, standard-cell density in blue, signal
 pins in red).
 
-**Status: signed off (run 09); release 1.0 not yet cut.** Run 09 built the block from fresh clones
-of the RTL of commit a749fb1 with the flow of commit 015335f. `signoff run` on its final database
-gives SIGNOFF PASS: every check passes, and none is waived or pending (`signoff/pending` is
-empty). The release build of run 09 is still to run. The hand-off views were written by `make handoff` and read back by `make
-handoff-check` (`runs/09-release.rst`).
+**Status: signed off. Release 1.0 is commit 1f496ce.** Run 09 built the block from fresh clones
+of the RTL of commit a749fb1 with the flow of commit 015335f. In the release build, `make
+signoff` gives SIGNOFF PASS (29 checks, `record` among them) and passes every own check, `signoff
+run --release` gives SIGNOFF PASS with the release bars (30 checks, `lock` among them), and `make
+handoff-check` writes the 11 hand-off views and reads each back. No check is waived or pending
+(`signoff/pending` is empty). The figures below come from run 09, whose record is
+`runs/09-release.rst`.
 
 ## Targets and results
 
@@ -108,7 +110,7 @@ It runs the model tests, the transform unit test, the own checks' bad-input test
 `signoff run --only lock,design,bench,coverage,mutants` beside the flow through global
 placement, then the floorplan and scan check and `signoff run --early` on the globally placed
 database. The flow gets three threads and the function checks the rest. A trial on six CPUs took
-1,027 s.
+1,027 s; one on seven CPUs of a machine that was also running a flow took about 22 minutes.
 
 `make signoff` builds everything from a clean checkout to GDS (`synth`, `floorplan`, `gp`,
 `place`, `cts`, `grt`, `route`, `eco`, `antenna`, `finish`), runs `signoff run
@@ -118,8 +120,9 @@ writes the GDS, LEF, Liberty and SPEF at each corner, the netlist and the SDC of
 `build/handoff/`, `make handoff-check` reads each view back with the tool that takes it, and
 `make pin-map` writes the pin tables of `doc/integration.rst` from the final layout. A stage runs
 again only when the content of its inputs changes. `build/` holds every result and is never
-committed. On eight threads the flow takes about three hours to GDS and the sign-off run about
-45 minutes.
+committed. On eight threads the release build of run 09 took about two hours from synthesis to
+GDS, with its ECO run twice (see the weaknesses), and its sign-off run about 25 minutes, on a
+machine shared with other runs.
 
 Layout: `rtl/` (one module per file), `tb/` (bench), `model/` (reference model and vector
 generator), `tests/` (cases, model, unit, floorplan and own-check tests), `checks/` (own checks),

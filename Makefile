@@ -2,6 +2,8 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
 export TMPDIR = /tmp
 PYTHON ?= python3
 RESULTS = build/flow/results/sky130hd/pangani_prd/base

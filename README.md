@@ -110,7 +110,8 @@ It runs the model tests, the transform unit test, the own checks' bad-input test
 `signoff run --only lock,design,bench,coverage,mutants` beside the flow through global
 placement, then the floorplan and scan check and `signoff run --early` on the globally placed
 database. The flow gets three threads and the function checks the rest. A trial on six CPUs took
-1,027 s; one on seven CPUs of a machine that was also running a flow took about 22 minutes.
+1,027 s; one on eight CPUs of an idle machine, with an empty environment and no home folder,
+took about 17 minutes at commit b1d81fe.
 
 `make signoff` builds everything from a clean checkout to GDS (`synth`, `floorplan`, `gp`,
 `place`, `cts`, `grt`, `route`, `eco`, `antenna`, `finish`), runs `signoff run

@@ -19,7 +19,8 @@ signoff` gives SIGNOFF PASS (29 checks, `record` among them) and passes every ow
 run --release` gives SIGNOFF PASS with the release bars (30 checks, `lock` among them), and `make
 handoff-check` writes the 11 hand-off views and reads each back. No check is waived or pending
 (`signoff/pending` is empty). The figures below come from run 09, whose record is
-`runs/09-release.rst`.
+`runs/09-release.rst`. The commits after 1f496ce change only documents and a default for
+`PDK_ROOT` in the Makefile.
 
 ## Targets and results
 

@@ -91,8 +91,12 @@ checks: finish
 	$(PYTHON) checks/unit_enables.py --work $(CHECKS)/unit_enables --json $(CHECKS)/unit_enables.json
 	$(PYTHON) checks/clock_tree.py $(RESULTS)/6_final.odb constraints/func.sdc --spef $(RESULTS)/6_final.spef \
 	  --work $(CHECKS)/clock_tree --json $(CHECKS)/clock_tree.json
+	$(PYTHON) checks/clock_tree.py $(RESULTS)/6_final.odb constraints/func.sdc --spef $(RESULTS)/6_final.spef \
+	  --clock clk_reg --work $(CHECKS)/clock_tree_reg --json $(CHECKS)/clock_tree_reg.json
 	$(PYTHON) checks/idle_power.py $(RESULTS)/6_final.v --spef $(RESULTS)/6_final.spef \
 	  --work $(CHECKS)/idle_power --json $(CHECKS)/idle_power.json
+	$(PYTHON) flow/pin_map.py $(RESULTS)/6_final.odb --compare flow/pins_release_1_0.csv \
+	  --pins $(CHECKS)/pin_map.rst --macros $(CHECKS)/pin_map.macros.rst
 
 # Each own check, shown failing on bad inputs
 check-tests: check-tests-rtl check-tests-synth check-tests-placed

@@ -6,7 +6,7 @@ set_thread_count $::env(NUM_CORES)
 read_db $::env(RESULTS_DIR)/5_4_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(PRD_FLOW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 source $::env(PRD_FLOW_DIR)/padding.tcl
 
 # Make room for diodes, then repair what the ECO's reroute brought back

@@ -31,6 +31,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PDK_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(PDK_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 
+# Wire model fitted to extracted wires at ss (flow/wire_rc.py); the platform's
+# met1 model took 11% less capacitance and half the resistance
+export LAYER_PARASITICS_FILE = $(PRD_FLOW_DIR)/wire_rc.tcl
+
 # Routing layers
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5

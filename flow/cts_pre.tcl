@@ -178,22 +178,29 @@ foreach clock {clk_core clk_stream clk_reg} {
 # Hang the registers that clk_core clocks without a gate on delay cells, one for
 # each group of up to 16 within 300 um, so that their branches match the gated
 # ones. Without them these 89 registers were clocked 0.6 to 1.1 ns before the
-# gated median at ss.
-set trunk [$block findNet prd_clk_core_trunk]
-set points {}
-foreach iterm [$trunk getITerms] {
-  if {[$iterm isOutputSignal] || ![string match sky130_fd_sc_hd__*df* [[[$iterm getInst] getMaster] getName]]} continue
-  lassign [$iterm getAvgXY] found x y
-  lappend points [list $iterm $x $y]
-}
-set delays 0
-foreach group [prd_split_group $points 16 300] {
-  set x [prd_median [lmap point $group {lindex $point 1}]]
-  set y [prd_median [lmap point $group {lindex $point 2}]]
-  prd_buffer_loads sky130_fd_sc_hd__clkdlybuf4s18_2 [lmap point $group {lindex $point 0}] \
-    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] prd_ungated_clock_[incr delays]
-  puts [format "cts: %d ungated registers on prd_ungated_clock_%d at %.1f %.1f" [llength $group] $delays \
-    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+# gated median at ss. The 14 ungated clk_reg registers came 0.86 ns before its
+# gated ones, so they get the slower cell, which the tree stage sizes after the
+# tree is built.
+foreach {clock cell prefix} {
+  clk_core sky130_fd_sc_hd__clkdlybuf4s18_2 prd_ungated_clock
+  clk_reg sky130_fd_sc_hd__clkdlybuf4s50_2 prd_reg_ungated_clock
+} {
+  set trunk [$block findNet prd_${clock}_trunk]
+  set points {}
+  foreach iterm [$trunk getITerms] {
+    if {[$iterm isOutputSignal] || ![string match sky130_fd_sc_hd__*df* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $iterm $x $y]
+  }
+  set count 0
+  foreach group [prd_split_group $points 16 300] {
+    set x [prd_median [lmap point $group {lindex $point 1}]]
+    set y [prd_median [lmap point $group {lindex $point 2}]]
+    prd_buffer_loads $cell [lmap point $group {lindex $point 0}] \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] ${prefix}_[incr count]
+    puts [format "cts: %d ungated registers on %s_%d at %.1f %.1f" [llength $group] $prefix $count \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
 }
 
 # Size up each gate that drives a tree. The weakest gate took 0.74 ns at ss to

@@ -6,7 +6,7 @@ set_thread_count $::env(NUM_CORES)
 read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 set ::clock_tree_built 1
 read_sdc $::env(PRD_FLOW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 source $::env(PRD_FLOW_DIR)/padding.tcl
 source $::env(PRD_FLOW_DIR)/clock_procs.tcl
 set_dont_use $::env(DONT_USE_CELLS)

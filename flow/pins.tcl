@@ -3,6 +3,52 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
+
+# Hold the pins of a released layout: place every signal pin at the position,
+# layer and size that the file gives (flow/pin_positions.py writes it from the
+# release's pin map) and fix it, so that place_pins leaves it there. A port that
+# the file lacks, or a name that the block lacks, stops the stage.
+if {[info exists ::env(PRD_PIN_POSITIONS)] && $::env(PRD_PIN_POSITIONS) ne ""} {
+  set file $::env(PRD_PIN_POSITIONS)
+  set stream [open $file]
+  set listed {}
+  set die_w [expr {double([$die xMax] - [$die xMin]) / $dbu}]
+  set die_h [expr {double([$die yMax] - [$die yMin]) / $dbu}]
+  foreach line [split [read $stream] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    set fields [split $line ,]
+    if {[llength $fields] != 7} {
+      error "pins: $file: cannot read line '$line'"
+    }
+    lassign $fields port direction edge layer position width height
+    if {[$block findBTerm $port] eq "NULL"} {
+      error "pins: $file names $port, which the block has no port of"
+    }
+    switch $edge {
+      west  { set location [list [expr {$width / 2.0}] $position] }
+      east  { set location [list [expr {$die_w - $width / 2.0}] $position] }
+      south { set location [list $position [expr {$height / 2.0}]] }
+      north { set location [list $position [expr {$die_h - $height / 2.0}]] }
+      default { error "pins: $file: unknown edge $edge for $port" }
+    }
+    place_pin -pin_name $port -layer $layer -location $location -pin_size [list $width $height] \
+      -force_to_die_boundary
+    lappend listed $port
+  }
+  close $stream
+  set missing {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[lsearch -exact $listed [$bterm getName]] < 0} {
+      lappend missing [$bterm getName]
+    }
+  }
+  if {[llength $missing] > 0} {
+    error "pins: $file has no position for [llength $missing] ports: [lrange $missing 0 9]"
+  }
+  puts "pins: [llength $listed] pins placed and fixed at the positions of $file"
+  return
+}
 set middle [expr {([$die yMin] + [$die yMax]) / 2}]
 
 # Find the logic band between the macro rows and the gap between RT1 and PDP0

@@ -9,7 +9,7 @@ if {$::env(PRD_CLOCK_TREE_BUILT)} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(PRD_TIMING_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 
 # Extract routed wires at each corner, estimate placed ones, else time without wires
 set placed 0

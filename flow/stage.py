@@ -26,14 +26,15 @@ STAGES = {
     "floorplan": {
         "after": "synth",
         "inputs": ["flow/floorplan.mk", "flow/floorplan.tcl", "flow/macros.tcl", "flow/tapcell.tcl",
-                   "flow/pdn.tcl", "flow/procs.tcl", "flow/check_floorplan_stage.tcl",
+                   "flow/pdn.tcl", "flow/procs.tcl", "flow/wire_rc.tcl", "flow/check_floorplan_stage.tcl",
                    "flow/check_supplies.tcl", "flow/report_timing.tcl"] + CONSTRAINTS,
         "targets": ["clean_floorplan", "do-floorplan"],
         "result": "2_floorplan.odb",
     },
     "gp": {
         "after": "floorplan",
-        "inputs": ["flow/place.mk", "flow/place_*.tcl", "flow/scan.tcl", "flow/pins.tcl", "flow/padding.tcl",
+        "inputs": ["flow/place.mk", "flow/place_*.tcl", "flow/scan.tcl", "flow/pins.tcl", "flow/pins_release_1_0.csv",
+                   "flow/padding.tcl",
                    "flow/procs.tcl", "flow/check_*_stage.tcl", "flow/report_timing.tcl"] + CONSTRAINTS,
         "targets": ["clean_place", "do-3_1_place_gp_skip_io", "do-3_2_place_iop", "do-3_3_place_gp"],
         "result": "3_3_place_gp.odb",

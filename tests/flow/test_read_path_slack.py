@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Read-path slack report and pin map on bad inputs"""
+"""Read-path slack report, pin map and pin holding on bad inputs"""
 
 import argparse
+import os
 import pathlib
 import shutil
 import subprocess
@@ -15,6 +16,25 @@ from bad_inputs import ROOT, expect, fake_tool, run_check  # noqa: E402
 RESULTS = ROOT / "build/flow/results/sky130hd/pangani_prd/base"
 SLACK = "flow/read_path_slack.py"
 PIN_MAP = "flow/pin_map.py"
+RELEASE_PINS = ROOT / "flow/pins_release_1_0.csv"
+HOLD_TCL = """read_db {floorplan}
+if {{[catch {{source {pins}}} message]}} {{
+  puts "FAIL pins: $message"
+  exit 1
+}}
+puts "PASS pins"
+"""
+
+
+def hold_pins(floorplan, positions, work):
+    script = work / "hold.tcl"
+    script.write_text(HOLD_TCL.format(floorplan=floorplan, pins=ROOT / "flow/pins.tcl"))
+    environment = dict(os.environ, PRD_PIN_POSITIONS=str(positions))
+    result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(script)], cwd=work,
+                            env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                            timeout=600)
+    lines = [line for line in result.stdout.strip().splitlines() if line.startswith(("PASS", "FAIL"))]
+    return result.returncode, lines[-1] if lines else "", result.stdout
 
 
 def main():
@@ -66,6 +86,39 @@ def main():
     status, last, _ = run_check(PIN_MAP, [arguments.floorplan.resolve(), "--pins", work / "pins.rst",
                                           "--macros", work / "macros.rst"])
     expect(results, "pin map of a floorplan", status, last, ["not placed"])
+
+    # Every pin of the floorplan held at release 1.0's position, and the placed database compared with it
+    floorplan = arguments.floorplan.resolve()
+    status, last, output = hold_pins(floorplan, RELEASE_PINS, work)
+    good = status == 0 and last == "PASS pins" and "171 pins placed and fixed" in output
+    results.append(good)
+    print("%s release 1.0 pins held on the floorplan: exit %d, %s" % ("ok  " if good else "MISS", status, last),
+          flush=True)
+    status, last, _ = run_check(PIN_MAP, [placed, "--pins", work / "release_pins.rst",
+                                          "--macros", work / "release_macros.rst", "--compare", RELEASE_PINS])
+    good = status == 0 and last.startswith("PASS pin_map")
+    results.append(good)
+    print("%s placed pins against release 1.0: exit %d, %s" % ("ok  " if good else "MISS", status, last),
+          flush=True)
+
+    # Pin lists that lack a port, name a port that the block lacks, or cannot be read
+    lines = RELEASE_PINS.read_text().splitlines()
+    row = next(number for number, line in enumerate(lines) if not line.startswith("#"))
+    cases = (
+        ("held pins without one port", lines[:row] + lines[row + 1:], ["no position for 1 ports"]),
+        ("held pins with an unknown port", lines + ["spare_in,input,west,met3,900.000,0.80,0.30"],
+         ["names spare_in"]),
+        ("held pins with a short line", lines + ["scan_en,input,south"], ["cannot read line"]),
+        ("held pins on an unknown edge", lines[:row] + [lines[row].replace(",west,", ",top,")] + lines[row + 1:],
+         ["unknown edge top"]),
+    )
+    for name, text, words in cases:
+        positions = work / (name.replace(" ", "_") + ".csv")
+        positions.write_text("\n".join(text) + "\n")
+        status, last, _ = hold_pins(floorplan, positions, work)
+        expect(results, name, status, last, words)
+    status, last, _ = hold_pins(floorplan, work / "absent.csv", work)
+    expect(results, "held pins from a missing list", status, last, ["absent.csv"])
 
     # Pin map of a missing database
     status, last, _ = run_check(PIN_MAP, [work / "absent.odb", "--pins", work / "pins.rst",

@@ -11,8 +11,8 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3-met5 0.1
 
-# Repair slew and capacitance on the global routes with a margin, because the
-# extracted wires at the slow corner came out longer than the routes' estimate
-# (SRAM address pins at 0.62 ns against 0.5 after a repair without margin)
-set ::env(SLEW_MARGIN) 25
+# Repair slew on the global routes to the 0.5 ns limit itself. With a 25% margin
+# the 0.375 ns target at ss is out of reach for an a2111oi_1 driving even one
+# clkbuf_1, and the repair then stacked repeaters at one point without end.
+# The ECO repairs the extracted slews.
 set ::env(CAP_MARGIN) 20

@@ -352,10 +352,28 @@ computes correct bins, and expects the check to fail with 7 cycles. It also runs
 missing RTL folder.
 
 
+Pin positions
+-------------
+
+``flow/pin_map.py`` with ``--compare`` reads every signal pin of a database and compares its edge,
+layer, position and size with a list written by ``flow/pin_positions.py``. ``make checks`` runs it on
+the final layout against ``flow/pins_release_1_0.csv``, release 1.0's pins, and fails when any pin
+differs or is missing::
+
+   python3 flow/pin_map.py $RESULTS/6_final.odb --compare flow/pins_release_1_0.csv \
+       --pins build/checks/pin_map.rst --macros build/checks/pin_map.macros.rst
+
+``tests/flow/test_read_path_slack.py`` shows it failing on a pin moved by two tracks, on a list
+without one port and on a missing list. The same test runs ``flow/pins.tcl`` on the floorplan, where
+the release list must place all 171 pins, and a list without one port, with an unknown port, with a
+short line or with an unknown edge, or a missing list, must each stop it.
+
+
 Clock tree insertion delay and skew
 -----------------------------------
 
-``checks/clock_tree.py`` reports the ``clk_core`` tree once it is built::
+``checks/clock_tree.py`` reports the ``clk_core`` tree once it is built, and another clock's with
+``--clock`` (``make checks`` runs it for ``clk_reg`` too)::
 
    python3 checks/clock_tree.py $RESULTS/4_cts.odb constraints/func.sdc --json build/checks/clock_tree.json
    python3 checks/clock_tree.py $RESULTS/6_final.odb constraints/func.sdc --spef $RESULTS/6_final.spef \

@@ -38,18 +38,16 @@ between RT1 and PDP0 where the core clock tree starts. The north edge has no pin
 the west and east edges are on met3 and those on the south edge on met2. The LEF view holds the
 exact shapes.
 
-Release 1.1 keeps the die outline, the macro positions and the edge and layer of every pin of
-release 1.0, but 166 of the 171 signal pins lie at other positions along their edges: the east
-pins by a median of 110 um (at most 207 um), the west pins by 46 um (at most 144 um) and the south
-pins by under 35 um. The flow places the pins of each edge by the placement of the cells that use
-them, and the placement of the release 1.1 RTL, with its unit enables folded into the register
-enables, differs from that of release 1.0. ``clk_core`` is where it was. A chip floorplan made for
-release 1.0 must take the pin positions of the tables below again. ``make pin-compare`` lists
-each pin that moved, with its position in both releases: it compares the final layout with
-``flow/pins_release_1_0.csv``, which ``flow/pin_positions.py`` generated from release 1.0's pin map
-(commit 1f496ce), and fails while any pin differs. A build that placed and fixed every pin at its
-release 1.0 position stalled in global routing (run 11, build B), so release 1.1 keeps the moved
-pins.
+Every signal pin stands exactly where release 1.0 put it: the same edge, layer, size and
+position, with the bits of each bus in release 1.0's order. The flow places and fixes each pin
+from ``flow/pins_release_1_0.csv`` before global placement, so no placement or netlist change can
+move a pin. ``flow/pin_positions.py`` generated that list from release 1.0's pin map (commit
+1f496ce). A port that the list lacks, or a listed name that the block lacks, stops the flow.
+``make checks`` compares the final layout with the list and fails on any pin that differs, and
+``make pin-compare`` prints the same comparison on its own. Release 1.1 (commit 5077932) placed
+its pins by the placement of their cells and moved 166 of them; a chip floorplan made for release
+1.0 fits this layout again. Placing pins by region (``flow/pins.tcl`` without
+``PRD_PIN_POSITIONS``) remains only for a derivative with a new outline.
 
 The tables below are generated from the layout by ``make pin-map``, which runs
 ``flow/pin_map.py`` on the final database. The script fails on a database whose pins or macros are
@@ -126,23 +124,23 @@ insertion delay in the table.
    * - ``clk_core``
      - 12.5 ns
      - south
-     - 2.907, 3.100, 3.569
-     - 1.142, 1.226, 1.450
-     - 0.662
+     - 2.849, 3.160, 3.646
+     - 1.123, 1.253, 1.484
+     - 0.797
    * - ``clk_stream``
      - 32.552 ns
      - west
-     - 1.880, 2.083, 2.126
-     - 0.732, 0.804, 0.824
-     - 0.246
+     - 1.950, 2.151, 2.217
+     - 0.761, 0.834, 0.861
+     - 0.267
    * - ``clk_reg``
      - 50 ns
      - east
-     - 0.747, 1.472, 1.627
-     - 0.293, 0.552, 0.610
-     - 0.881
+     - 1.547, 1.577, 1.599
+     - 0.580, 0.591, 0.605
+     - 0.052
 
-The figures are measured on the final layout of run 10 (release 1.1) with its SPEF by
+The figures are measured on the final layout of run 12 with its SPEF by
 ``checks/clock_tree.py``,
 one run per clock::
 

@@ -122,3 +122,13 @@ without the 1,525,700 um2 of the eight macros.
      - 0 (both)
      - A: 0
      - A: 484,949
+   * - :doc:`12-pins-held`
+     - ac7fc75 (pins of release 1.0 held, fitted wire model)
+     - 5
+     - GDS after ECO, pins of release 1.0 held, full sign-off (SIGNOFF FAIL: ``electrical``, one net)
+     - +2.189 (ss), shift +7.071
+     - 0
+     - +0.065 (ff)
+     - 0
+     - 0
+     - 492,541

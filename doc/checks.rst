@@ -683,21 +683,28 @@ proved in under a second. As a control, the claim that lane 0 is never ready fai
 scripts were not kept in the repository. In the RTL of run 10 both units load under one unit
 enable (``correlator_enable``), so the argument is unchanged.
 
-Survivors of the run 10 draw
-----------------------------
+Survivors of the current draw
+-----------------------------
 
-The RTL of run 10 (unit enables folded into the register enables) gives sign-off a new draw, in
-which mutant 31 of the earlier draws no longer exists. On the build machine it gave 93.3% (28 of
-30) over all modules and 85% (17 of 20) in control logic, with five survivors. None of them
-changes an output, so no testbench run can catch them, and the testbench is locked.
+Sign-off draws its mutants from the RTL, so each RTL change gives a new draw. The RTL of run 13
+(the core's request synchronizer leaving a core reset high) gave, in the function run of that
+session on the build machine, 93.3% (28 of 30) over all modules and 85% (17 of 20) in control
+logic, with five survivors. None of them changes an output, so no testbench run can catch them,
+and the testbench is locked.
 
 * 15, ``core_in_reset`` stuck at 1 in ``accumulator_enable``; 32, the ``unit_enable`` condition
   of a lane's valid register stuck at 1; 111, the ``unit_enable`` condition of the correlator's
   product registers stuck at 1. Each holds a unit enable high where it would be low. The unit
   enable cover check shows that tying every unit enable high changes no output in any of the 12
   bench runs, so these mutants change only the power.
-* 92, ``correlator.input_index`` without its reset. The correlator loads it on every
-  ``corr_start`` before its first read, and it addresses no macro while the correlator is idle.
+* 93, ``det_pending`` stuck at 1 as the load condition of the accumulator's ``det_rd_data``, so the
+  register loads on every enabled cycle. The detector reads it only in the cycle after
+  ``det_pending`` (its ``valid0``, two cycles after ``rd_en``), and both versions load the same
+  word at the edge before that cycle: ``det_half`` and the macro's read data are those of that
+  read. ``det_rd_data`` feeds nothing else, so no output changes.
 * 99, ``write_beat`` set on a one-beat block. The beat is written to word 0 of the expected
   antenna, the length error then discards the partial occasion, and the next good occasion
   rewrites that word before the buffer is read.
+
+The run 10 draw had the same figures and survivors, with 92 (``correlator.input_index`` without its
+reset, which the correlator loads on every ``corr_start`` before its first read) in place of 93.

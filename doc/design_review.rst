@@ -200,9 +200,13 @@ the input path.
      - medium
      - Once ``reg_ack`` has risen it stays high until ``reg_req`` falls, also through a core
        reset, and the access is never repeated. A request that the core had not executed when
-       the reset came is executed once after it.
+       the reset came is executed once after it. The core's request synchronizer leaves reset in
+       the seen state, so a request still high when a reset shorter than the register port's view
+       of it ends is not taken as new; the core executes it only when the port offers it again.
      - ``test=reset_core``: an acknowledged write and a configure command held across a core
-       reset, and a request raised during the reset
+       reset, a request raised during the reset, and 32 trials of a read or write of ROOT_U[0]
+       with a core reset of 2 to 73 ns placed 70 to 150 ns after ``reg_req`` rises, each checked
+       against the outcome that its acknowledge edge gives
 
 The change from two clock-gate levels to one (unit enables folded into the register enables, every
 gate on the clock tree) was reviewed in the same way, by a reader who had only the requirements and

@@ -286,7 +286,9 @@ Crossings
    * - register request
      - core
      - four-phase handshake. The ``clk_reg`` side holds address, write flag and data from request
-       to acknowledge, and the core samples them when the synchronized request rises.
+       to acknowledge, and the core samples them when the synchronized request rises. The core's
+       request synchronizer leaves a core reset high, so the core executes a request only after it
+       has seen the request low once since the reset.
    * - core read data and done
      - register port
      - The read data is held in a core register until the request falls, and the done level crosses

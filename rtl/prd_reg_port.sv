@@ -41,8 +41,10 @@ module prd_reg_port (
     .data_out(done_synced)
   );
 
-  // Hold address, write flag and data from request to acknowledge. They have
-  // no reset, so that a port reset never moves them while the core samples them.
+  // Load address, write flag and data in IDLE while reg_req is high, and hold
+  // them from request to acknowledge. They have no reset: while rst_reg_n is
+  // asserted the port stays in IDLE and they load from the pins on every edge
+  // at which reg_req is high, with the request to the core low.
   always_ff @(posedge clk) begin
     if (state == IDLE && reg_req) begin
       request_we <= reg_we;

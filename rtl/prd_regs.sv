@@ -73,8 +73,12 @@ module prd_regs (
   logic [7:0]  root_value;
   logic [31:0] read_value;
 
+  // Start in the seen state, so that a request still high when a core reset
+  // ends is not taken as new. The register port withdraws it and offers it
+  // again once it has seen the core back.
   prd_sync #(
-    .WIDTH(1)
+    .WIDTH      (1),
+    .RESET_VALUE(1'b1)
   ) request_sync (
     .clk     (clk),
     .rst_n   (rst_n),
@@ -106,7 +110,7 @@ module prd_regs (
   // Execute once per rising request, hold done until it falls
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      request_seen <= 1'b0;
+      request_seen <= 1'b1;
       execute <= 1'b0;
       done <= 1'b0;
     end else if (unit_enable) begin

@@ -1,6 +1,7 @@
 // Two-flop synchronizer
 module prd_sync #(
-  parameter int WIDTH = 1
+  parameter int               WIDTH       = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -12,8 +13,8 @@ module prd_sync #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      meta     <= '0;
-      data_out <= '0;
+      meta     <= RESET_VALUE;
+      data_out <= RESET_VALUE;
     end else begin
       meta     <= data_in;
       data_out <= meta;

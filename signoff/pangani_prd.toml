@@ -115,7 +115,7 @@ reason = "four-phase request and done levels, each through a two-flop synchroniz
 [[crossing]]
 scheme = "qualified"
 from = ["reg_port.request_we*", "reg_port.request_addr*", "reg_port.request_wdata*"]
-reason = "held by the register port from request to acknowledge; the core samples them once the synchronized request rises"
+reason = "loaded from the pins in the register port's IDLE state while reg_req is high, which includes every edge of a register-port reset, and held from request to acknowledge; the core samples them only once the synchronized request rises, and the request is low whenever they load"
 
 [[crossing]]
 scheme = "qualified"

@@ -529,6 +529,60 @@
                $sformatf("trial %0d (core reset %0.1f ns after the request, %s)", trial, delay_ns, outcome));
   endtask
 
+  // Register request over a core reset shorter than a clk_reg period or two, which can end before
+  // the register port sees it. An acknowledge on the first three clk_reg edges after rst_core_n
+  // falls reports an access executed before the reset, so a write is cleared and a read returns the
+  // value from before it; a later acknowledge reports an access executed once after the reset.
+  task automatic short_reset_trial(input int trial, input real delay_ns, input real width_ns, input bit write);
+    logic [31:0] value;
+    logic [31:0] data;
+    int edges;
+    int ack_edge;
+    bit reset_fell;
+    bit executed_before;
+
+    value = 32'd40 + 32'(trial);
+    if (!write) begin
+      reg_write(ADDR_ROOT_U0, value);
+    end
+    edges = 0;
+    ack_edge = -1;
+    reset_fell = 1'b0;
+    fork
+      reg_access(write, ADDR_ROOT_U0, value, data);
+      begin
+        @(posedge reg_req);
+        #(delay_ns);
+        core_reset_assert();
+        reset_fell = 1'b1;
+        #(width_ns);
+        rst_core_n = 1'b1;
+      end
+      begin
+        @(posedge reg_ack);
+        ack_edge = reset_fell ? edges : 0;
+      end
+      begin
+        wait (reset_fell || ack_edge >= 0);
+        while (ack_edge < 0) begin
+          @(posedge clk_reg);
+          edges++;
+        end
+      end
+    join
+
+    executed_before = (ack_edge >= 0 && ack_edge <= 3);
+    if (!write && data !== (executed_before ? value : 32'd1)) begin
+      bench_error($sformatf("short reset trial %0d: read acknowledged on clk_reg edge %0d of a %0.1f ns core reset returned %08h, expected %08h",
+                            trial, ack_edge, width_ns, data, executed_before ? value : 32'd1));
+    end
+    $display("%0.1f ns: short reset trial %0d: %s, core reset of %0.1f ns %0.1f ns after reg_req, acknowledged on clk_reg edge %0d of it",
+             $realtime, trial, write ? "write" : "read", width_ns, delay_ns, ack_edge);
+    shadow[ADDR_ROOT_U0] = (write && !executed_before) ? value : 32'd1;
+    reg_expect(ADDR_ROOT_U0, shadow[ADDR_ROOT_U0],
+               $sformatf("short reset trial %0d (%0.1f ns core reset, acknowledged on clk_reg edge %0d of it)", trial, width_ns, ack_edge));
+  endtask
+
   task automatic test_reset_core();
     configure_case("ncs2_root1");
 
@@ -579,6 +633,13 @@
       pending_request_trial(trial, 8.0 * real'(trial) + 0.3 * real'(seed % 7) + 0.4, trial % 3 != 2);
     end
     check_reset_values("register after the pending-request trials");
+
+    phase("short core reset with a register request pending");
+    for (int trial = 0; trial < 32; trial++) begin
+      short_reset_trial(trial, 70.0 + 2.5 * real'(trial) + 0.3 * real'(seed % 7),
+                        2.0 + real'((trial * 7 + seed) % ((trial % 2 == 0) ? 72 : 40)), trial % 2 == 0);
+    end
+    check_reset_values("register after the short-reset trials");
 
     // test_mode only changes while every reset is released, when both inputs of each bypass are high
     phase("resets in test mode, which bypasses the reset synchronizers");

@@ -165,7 +165,7 @@ including an access in the first cycle after it ends. Two consequences matter fo
 
 * ``s_axis_tready`` stays low while either ``rst_stream_n`` or ``rst_core_n`` is asserted and for
   about ten ``clk_stream`` cycles after the later of them ends.
-* The register port passes no request to the core until two ``clk_reg`` edges after the core has
+* The register port passes no request to the core until four ``clk_reg`` edges after the core has
   left reset.
 
 In ``shift`` the tester holds every reset released and ``test_mode`` bypasses the synchronizers.

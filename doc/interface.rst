@@ -247,7 +247,8 @@ Each beat sets at most one error bit. At a block start the order check comes fir
 with an unexpected tag and ``s_axis_tlast`` counts as an order error, and a block of one beat with a
 good tag is a short block. Inside a block the tag check comes before the length check, so a beat
 that changes the tag and also carries an early ``s_axis_tlast`` counts as a tag error. While beats
-are dropped, no further error is recorded. The failing beat and the dropped beats are never written,
+are dropped, no further error is recorded. If the failing beat carries ``s_axis_tlast``, the drop
+ends with it, and the next beat starts a block. The failing beat and the dropped beats are never written,
 nor are beats past the 139th of a block. A discarded occasion gives no report.
 
 Flow control
@@ -333,11 +334,11 @@ through a two-flop synchronizer and executes it in a single ``clk_core`` cycle, 
 third core edge after the request arrives. Its done level returns through a two-flop synchronizer
 on ``clk_reg``. With the nominal clocks ``reg_ack`` therefore rises on the third or fourth
 ``clk_reg`` edge after the edge that took the request. It falls on the first edge at which
-``reg_req`` is seen low and the core has dropped its done level, which is never earlier than the
-third edge after ``reg_ack`` rose.
+``reg_req`` is seen low and the core has dropped its done level, which, unless a core reset has
+cleared the done level, is never earlier than the third edge after ``reg_ack`` rose.
 
-``reg_rdata`` changes only on the edge at which ``reg_ack`` rises, and holds its value until the
-next access is acknowledged. After a write it is 0. Every request is acknowledged, including a
+``reg_rdata`` changes only on the edge at which ``reg_ack`` rises, and ``rst_reg_n`` clears it to
+0. Otherwise it holds its value until the next access is acknowledged. After a write it is 0. Every request is acknowledged, including a
 refused write and an access to an unlisted address. The register port learns of a core reset
 through a synchronizer, and from the third ``clk_reg`` edge after ``rst_core_n`` falls it raises no
 acknowledge until the core is out of reset.
@@ -542,7 +543,7 @@ The specification lists what a reset of each domain clears. At the ports you see
        already executed stays executed. A request in flight is executed once or not at all.
      - A ``reg_req`` that is high is taken as a new request at the third ``clk_reg`` edge after
        ``rst_reg_n`` rises, so a request held through the reset is executed again. It is
-       acknowledged in the usual way.
+       acknowledged two ``clk_reg`` edges later than usual.
 
 Each reset is released through a two-flop synchronizer, so the logic behind it leaves reset on the
 second edge of its own clock after the reset input rises. A reset reaches the logic of another
@@ -551,8 +552,8 @@ stream reset therefore clears the core side of the input path about four ``clk_c
 ``rst_stream_n`` falls, and a beat already in the FIFO may still be taken in that time. After either
 reset the two sides of the input FIFO clear in turn through a request and acknowledge handshake,
 and ``s_axis_tready`` rises only when both have cleared, about ten ``clk_stream`` cycles after the
-later reset ends. The register port sees the core enter and leave reset two ``clk_reg`` edges
-after the core does, and only then passes a request to it.
+later reset ends. The register port sees the core enter reset two ``clk_reg`` edges after the core
+does and leave it four edges after, and only then passes a request to it.
 
 An access that the core executed just before a core reset can still be acknowledged on the first
 three ``clk_reg`` edges after ``rst_core_n`` falls (the design acknowledges on the first two at

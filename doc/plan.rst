@@ -330,7 +330,7 @@ first cycle after a reset ends, is given in the interface specification.
      - both sides of the FIFO, the core's beat index and expected antenna, the partial occasion
      - a complete occasion (waiting or active), registers, the report stream
    * - ``rst_reg_n``
-     - the register-port handshake state and ``reg_ack``
+     - the register-port handshake state, ``reg_ack`` and ``reg_rdata``
      - core registers and the effect of every request the core has already executed
 
 

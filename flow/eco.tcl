@@ -43,6 +43,12 @@ proc prd_legalize {} {
   }
 }
 
+# Estimate every net from placement first, so that nets the repair below makes
+# or changes get parasitics of their own; the extracted wires then replace the
+# estimates of the nets that exist. Without the estimates the repair judged its
+# new nets by wire load models (EST-0027), and left a clkbuf_1 driving 790 um.
+estimate_parasitics -placement
+
 # Time against the routed wires, as the route stage's timing report extracted
 # them at each corner. Extraction in this session would reorder the wires into
 # shapes that the detailed router then rejects (DRT-1010, non-orthogonal wire).
@@ -72,6 +78,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 5 -cap_margin 5 -verbose
 set_case_analysis 0 [get_ports test_mode]
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Break each net whose slew at a pin is still within 5% of the limit, and whose
 # route turns from the band or a channel onto a macro's far face, with a buffer

@@ -73,6 +73,24 @@ foreach inst [$block getInsts] {
 # Open an incremental global route, so that new and changed nets get guides
 global_route -start_incremental
 
+# List the pins whose slew on the extracted wires is within 5% of the limit,
+# before the repair. A net whose driver the repair only resizes is estimated
+# again from placement, and on the long nets beside the macros the estimate is
+# about half the extracted capacitance (run 13: 80 fF against 179 fF over
+# 420 um to accumulator.pdp1's din0[14]), so after the repair such a net no
+# longer looks slow, and the split below must not rely on it.
+proc prd_slow_pins {} {
+  set pins {}
+  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew > 0.475} {
+      lappend pins [list $pin $slew]
+    }
+  }
+  return $pins
+}
+set slow_pins [prd_slow_pins]
+
 # Repair what the extracted wires still break. Test mode switches here, as in
 # placement repair, so that its net is judged as sign-off judges it.
 unset_case_analysis [get_ports test_mode]
@@ -87,13 +105,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # route. A net that runs along the face from a driver beside it is left alone:
 # a buf_8 among its loads made it slower (0.48 to 0.545 ns).
 set split 0
-set slow_pins {}
-foreach pin [get_pins -hierarchical * -filter "direction == input"] {
-  set slew [get_property $pin slew_max]
-  if {$slew > 0.475} {
-    lappend slow_pins [list $pin $slew]
-  }
-}
 foreach entry $slow_pins {
   lassign $entry pin slew
   set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
@@ -247,7 +258,58 @@ if {$setup < 0.05 || $hold < 0.05} {
   report_worst_slack -min
 }
 
-# Legalize what changed
+# Legalize what changed, then repair again and legalize once more. A cell that
+# the repair enlarges can be legalized some way off (run 13: _89461_, an
+# o221ai_1 made o221ai_2, moved 20.7 um), and its fan-in then drives a larger
+# pin over a longer wire (0.635 ns from an o21ai_0 after routing). The moved
+# cells' nets are estimated again from placement, so this repair sees them.
+prd_legalize
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 5 -cap_margin 5 -verbose
+set_case_analysis 0 [get_ports test_mode]
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# The estimate of such a short net is still low against extraction (run 13:
+# below the 0.475 ns that the repair aims at, against 0.635 ns extracted for
+# _02487_, 10.1 fF from an o21ai_0). Give each driver into a changed cell whose
+# estimated slew at that cell exceeds 0.4 ns the next larger drive of its kind.
+proc prd_next_drive {master} {
+  if {![regexp {^(.*)_([0-9]+)$} $master -> base drive]} {
+    return ""
+  }
+  foreach size {0 1 2 4 8 12 16} {
+    if {$size <= $drive} continue
+    set cells [get_lib_cells -quiet */${base}_$size]
+    if {[llength $cells] > 0 && [lsearch -exact $::env(DONT_USE_CELLS) ${base}_$size] < 0} {
+      return ${base}_$size
+    }
+  }
+  return ""
+}
+set upsized 0
+foreach inst [prd_changed] {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set slew [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max]
+    if {$slew <= 0.4} continue
+    set driver_inst [$driver getInst]
+    set master [[$driver_inst getMaster] getName]
+    set bigger [prd_next_drive $master]
+    if {$bigger eq ""} {
+      puts [format "eco: %s/%s at %.3f ns, driver %s (%s) has no larger drive" [$inst getName] \
+        [[$iterm getMTerm] getName] $slew [$driver_inst getName] $master]
+      continue
+    }
+    replace_cell [get_cells [$driver_inst getName]] [lindex [get_lib_cells */$bigger] 0]
+    incr upsized
+    puts [format "eco: %s/%s at %.3f ns, driver %s from %s to %s" [$inst getName] [[$iterm getMTerm] getName] \
+      $slew [$driver_inst getName] $master $bigger]
+  }
+}
+puts "eco: $upsized drivers into changed cells upsized"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 prd_legalize
 set changed [prd_changed]
 puts "eco: [llength $changed] new, resized or moved instances"

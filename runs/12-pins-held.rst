@@ -233,10 +233,16 @@ The pin map of the final layout matches release 1.0's in all 171 pins (``make ch
      - SIGNOFF FAIL: 28 pass, ``electrical`` fails on one net (below)
 
 The sign-off run (``signoff run --record``, ``runs/12/signoff-summary.txt``) passed 28 checks, DRC
-(0 violations), LVS (10 of 10) and ``slack`` among them, and failed ``electrical`` on one net::
+(0 violations), LVS (10 of 10) and ``slack`` among them, and failed ``electrical``, with 11 of its
+19 items passed. The run printed three of the eight failing items::
 
    fail slew/func/ss_100C_1v60: 2 pins over; worst place24008/A 2.342 ns (at most 0.5), wire27956/X 2.334 ns (at most 0.5)
    fail capacitance/func/ss_100C_1v60: 1 pins over; worst wire27956/X 126.7 fF (at most 81.49)
+   fail slew/func/tt_025C_1v80: 2 pins over; worst place24008/A 1.438 ns (at most 0.5), wire27956/X 1.431 ns (at most 0.5)
+
+The other five failing items, and their pins, are in no record: the run's ``report.json`` was
+not kept, and the build machine has since been replaced. That every other pin was within its
+limits is therefore not shown by this run.
 
 ``wire27956`` is a ``clkbuf_1`` that the ECO's ``repair_design`` inserted on the net from
 ``place24009`` (a ``buf_12`` at 1159.6, 504.7 um) to ``place24008`` (a ``buf_4`` at 590.5, 39.3 um,

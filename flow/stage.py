@@ -77,8 +77,14 @@ STAGES = {
         "targets": None,
         "result": "5_5_antenna.odb",
     },
-    "finish": {
+    "skew": {
         "after": "antenna",
+        "inputs": ["flow/port_skew.tcl"],
+        "targets": None,
+        "result": "5_6_port_skew.odb",
+    },
+    "finish": {
+        "after": "skew",
         "inputs": ["flow/finish.mk"],
         "targets": ["clean_finish", "do-finish", "do-gds"],
         "result": "6_final.gds",
@@ -130,7 +136,8 @@ def report_timing(stage):
                        f"PRD_CLOCK_TREE_BUILT={int(stage not in ('floorplan', 'gp', 'place'))}"])
 
 
-PATCHES = {"eco": ("eco.tcl", "5_4_eco"), "antenna": ("antenna.tcl", "5_5_antenna")}
+PATCHES = {"eco": ("eco.tcl", "5_4_eco"), "antenna": ("antenna.tcl", "5_5_antenna"),
+           "skew": ("port_skew.tcl", "5_6_port_skew")}
 
 
 ACCESS_PINS = os.path.join(RESULTS, "prd_eco_access_pins.txt")
@@ -216,7 +223,7 @@ def main():
     for name in stage.get("stale", []):
         if os.path.exists(os.path.join(RESULTS, name)):
             os.remove(os.path.join(RESULTS, name))
-    if args.stage in ("eco", "antenna"):
+    if args.stage in PATCHES:
         patch(args.stage)
     else:
         orfs(stage["targets"])

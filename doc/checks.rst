@@ -686,8 +686,9 @@ enable (``correlator_enable``), so the argument is unchanged.
 Survivors of the current draw
 -----------------------------
 
-Sign-off draws its mutants from the RTL, so each RTL change gives a new draw. The RTL of run 13
-(the core's request synchronizer leaving a core reset high) gave, in the function run of that
+Sign-off draws its mutants from the RTL, so each RTL change gives a new draw. The RTL of run 14
+(the core's request synchronizer leaving a core reset high, and the core waiting after a core
+reset until it has seen the register port's view of it) gave, in the function run of that
 session on the build machine, 93.3% (28 of 30) over all modules and 85% (17 of 20) in control
 logic, with five survivors. None of them changes an output, so no testbench run can catch them,
 and the testbench is locked.
@@ -697,14 +698,13 @@ and the testbench is locked.
   product registers stuck at 1. Each holds a unit enable high where it would be low. The unit
   enable cover check shows that tying every unit enable high changes no output in any of the 12
   bench runs, so these mutants change only the power.
-* 93, ``det_pending`` stuck at 1 as the load condition of the accumulator's ``det_rd_data``, so the
-  register loads on every enabled cycle. The detector reads it only in the cycle after
-  ``det_pending`` (its ``valid0``, two cycles after ``rd_en``), and both versions load the same
-  word at the edge before that cycle: ``det_half`` and the macro's read data are those of that
-  read. ``det_rd_data`` feeds nothing else, so no output changes.
+* 92, ``correlator.input_index`` without its reset. The correlator loads it on every
+  ``corr_start`` before its first read, so its value after a reset is never used.
 * 99, ``write_beat`` set on a one-beat block. The beat is written to word 0 of the expected
   antenna, the length error then discards the partial occasion, and the next good occasion
   rewrites that word before the buffer is read.
 
-The run 10 draw had the same figures and survivors, with 92 (``correlator.input_index`` without its
-reset, which the correlator loads on every ``corr_start`` before its first read) in place of 93.
+The run 13 draw had the same figures and survivors, with 93 (``det_pending`` stuck at 1 as the
+load condition of the accumulator's ``det_rd_data``) in place of 92. The detector reads that
+register only in the cycle after ``det_pending``, and both versions load the same word at the edge
+before that cycle, so no output changes. The run 10 draw had the same survivors as run 14's.

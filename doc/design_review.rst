@@ -200,13 +200,19 @@ the input path.
      - medium
      - Once ``reg_ack`` has risen it stays high until ``reg_req`` falls, also through a core
        reset, and the access is never repeated. A request that the core had not executed when
-       the reset came is executed once after it. The core's request synchronizer leaves reset in
-       the seen state, so a request still high when a reset shorter than the register port's view
-       of it ends is not taken as new; the core executes it only when the port offers it again.
+       the reset came is executed once after it. After a core reset the core takes no request
+       until it has seen, through a two-flop synchronizer, the register port's view of the reset
+       (``core_ready`` low), and until then it counts a high request as seen; its request
+       synchronizer also leaves reset in the seen state. A request that the port offered before it
+       saw a reset shorter than its view of it is therefore never executed; the core executes it
+       once, when the port offers it again. In test mode the reset synchronizers are bypassed, a
+       short core reset can pass the port unseen, and the core does not wait.
      - ``test=reset_core``: an acknowledged write and a configure command held across a core
-       reset, a request raised during the reset, and 32 trials of a read or write of ROOT_U[0]
+       reset, a request raised during the reset, 32 trials of a read or write of ROOT_U[0]
        with a core reset of 2 to 73 ns placed 70 to 150 ns after ``reg_req`` rises, each checked
-       against the outcome that its acknowledge edge gives
+       against the outcome that its acknowledge edge gives, and 32 trials of a configure command
+       raised on the first or second falling ``clk_reg`` edge after a core reset of 2 to 61 ns,
+       each checked for the configure running with ``refused`` clear
 
 The change from two clock-gate levels to one (unit enables folded into the register enables, every
 gate on the clock tree) was reviewed in the same way, by a reader who had only the requirements and

@@ -288,7 +288,11 @@ Crossings
      - four-phase handshake. The ``clk_reg`` side holds address, write flag and data from request
        to acknowledge, and the core samples them when the synchronized request rises. The core's
        request synchronizer leaves a core reset high, so the core executes a request only after it
-       has seen the request low once since the reset.
+       has seen the request low once since the reset. The register port's view of the core reset
+       (``core_ready``) returns to the core through a two-flop synchronizer that also leaves reset
+       high; after a core reset the core counts a high request as seen until it has seen
+       ``core_ready`` low, so that it executes only a request that the port offers after it has
+       seen the reset. In test mode the core does not wait.
    * - core read data and done
      - register port
      - The read data is held in a core register until the request falls, and the done level crosses
@@ -897,7 +901,8 @@ enable alone or the unit enable ANDed with the registers' own enable. The unit e
    * - ``regs_enable``
      - ``prd_regs``
      - its own request logic (a request arriving or being executed, a command pulse, a twiddle
-       write, an error pulse)
+       write, an error pulse), and after a core reset until the core has seen the register port's
+       view of it
 
 The cycle after a twiddle or stream write is included because the store registers the write once
 more at the macro. Each enable stays high through the cycle of its unit's done pulse, so the pulse

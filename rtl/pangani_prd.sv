@@ -198,6 +198,8 @@ module pangani_prd #(
     .clk                (clk_core),
     .unit_enable        (regs_enable),
     .rst_n              (core_rst_n),
+    .test_mode          (test_mode),
+    .port_ready         (core_ready),
     .clock_enable       (regs_clock_enable),
     .request            (request),
     .request_we         (request_we),

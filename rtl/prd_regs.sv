@@ -5,6 +5,8 @@ module prd_regs (
   input  logic        rst_n,
   output logic        clock_enable,
 
+  input  logic        test_mode,
+  input  logic        port_ready,
   input  logic        request,
   input  logic        request_we,
   input  logic [7:0]  request_addr,
@@ -61,6 +63,9 @@ module prd_regs (
 
   logic        request_synced;
   logic        request_seen;
+  logic        port_ready_synced;
+  logic        port_saw_reset;
+  logic        armed;
   logic        execute;
   logic        unit_busy;
   logic        write;
@@ -86,13 +91,30 @@ module prd_regs (
     .data_out(request_synced)
   );
 
+  // The register port's view of the core reset. After a core reset the core takes no request
+  // until it has seen this level low, so that every execution starts from an offer that the port
+  // makes after it has seen the reset; until then a high request counts as seen. In test mode the
+  // reset synchronizers are bypassed and a short core reset can pass the port unseen, so the
+  // core does not wait there, and it leaves test mode as if the port had seen its last reset.
+  prd_sync #(
+    .WIDTH      (1),
+    .RESET_VALUE(1'b1)
+  ) port_ready_sync (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .data_in (port_ready),
+    .data_out(port_ready_synced)
+  );
+
+  assign armed = port_saw_reset || test_mode;
+
   assign unit_busy = occasion_active || configuring;
   assign write = execute && request_we;
   assign root_value = (request_wdata[7:0] >= 8'd139) ? request_wdata[7:0] - 8'd139 : request_wdata[7:0];
   assign busy = execute || configure || root_write;
   assign kernel_clock_enable = kernel_wr_en || kernel_wr_hold;
   // Keep the clock for done to fall, as a request cut short by a port reset can fall before done rises
-  assign clock_enable = (request_synced != request_seen) || busy || kernel_clock_enable
+  assign clock_enable = !port_saw_reset || (request_synced != request_seen) || busy || kernel_clock_enable
                         || (done && !request_synced) || err_length || err_tag || err_order;
 
   // Refuse table writes and configure commands while busy
@@ -110,12 +132,16 @@ module prd_regs (
   // Execute once per rising request, hold done until it falls
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      port_saw_reset <= 1'b0;
       request_seen <= 1'b1;
       execute <= 1'b0;
       done <= 1'b0;
     end else if (unit_enable) begin
-      request_seen <= request_synced;
-      execute <= request_synced && !request_seen;
+      if (!port_ready_synced || test_mode) begin
+        port_saw_reset <= 1'b1;
+      end
+      request_seen <= request_synced || !armed;
+      execute <= request_synced && !request_seen && armed;
       if (execute) begin
         done <= 1'b1;
       end else if (!request_synced) begin

@@ -132,3 +132,13 @@ without the 1,525,700 um2 of the eight macros.
      - 0
      - 0
      - 492,541
+   * - :doc:`13-short-reset`
+     - A: 1fea045; C: b97ccca (request synchronizer leaves reset seen, ECO with estimates)
+     - 5
+     - A: GDS and full sign-off (SIGNOFF FAIL: ``electrical`` two items, ``clocks`` port skew); C: GDS, sign-off not recorded
+     - A: +2.627 (ss), shift +7.328
+     - A: 0
+     - A: +0.054 (ff)
+     - 0
+     - A: 0
+     - A: 480,403

@@ -113,6 +113,11 @@ from = ["reg_port.request_reg", "regs.done_reg"]
 reason = "four-phase request and done levels, each through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["core_ready_sync.data_out_reg"]
+reason = "the register port's view of the core reset, a level that the core takes through a two-flop synchronizer and uses only to start taking requests after a core reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["reg_port.request_we*", "reg_port.request_addr*", "reg_port.request_wdata*"]
 reason = "loaded from the pins in the register port's IDLE state while reg_req is high, which includes every edge of a register-port reset, and held from request to acknowledge; the core samples them only once the synchronized request rises, and the request is low whenever they load"

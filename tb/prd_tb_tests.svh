@@ -583,6 +583,44 @@
                $sformatf("short reset trial %0d (%0.1f ns core reset, acknowledged on clk_reg edge %0d of it)", trial, width_ns, ack_edge));
   endtask
 
+  // Configure command raised on the first clk_reg edges after a short core reset falls, while the
+  // register port may still take the core as ready. It is executed once after the reset, so the
+  // configure runs and the refused bit, which a second execution would set, stays clear.
+  task automatic short_reset_command_trial(input int trial, input real delay_ns, input real width_ns, input bit later);
+    logic [31:0] unused;
+    logic [31:0] status;
+
+    @(negedge clk_reg);
+    #(delay_ns);
+    core_reset_assert();
+    fork
+      begin
+        #(width_ns);
+        rst_core_n = 1'b1;
+      end
+      begin
+        if (later) begin
+          @(negedge clk_reg);
+        end
+        reg_access(1'b1, ADDR_CONTROL, 32'd1, unused);
+      end
+    join
+    reg_read(ADDR_STATUS, status);
+    if (status[ST_REFUSED] || !(status[ST_CONFIGURING] || status[ST_ROOTS_VALID])) begin
+      bench_error($sformatf("short reset command trial %0d (core reset of %0.1f ns, %0.1f ns after a falling clk_reg edge, configure raised on the %0s falling edge after it): STATUS %08h, expected the configure running once and refused clear",
+                            trial, width_ns, delay_ns, later ? "second" : "first", status));
+    end
+    $display("%0.1f ns: short reset command trial %0d: core reset of %0.1f ns, %0.1f ns after a falling clk_reg edge, configure raised on the %0s falling edge after it, STATUS %08h",
+             $realtime, trial, width_ns, delay_ns, later ? "second" : "first", status);
+
+    // Stop the configure with a core reset, and wait until the register port sees the core back,
+    // so that every trial starts alike
+    core_reset_assert();
+    #(150.0);
+    rst_core_n = 1'b1;
+    repeat (8) @(negedge clk_reg);
+  endtask
+
   task automatic test_reset_core();
     configure_case("ncs2_root1");
 
@@ -640,6 +678,13 @@
                         2.0 + real'((trial * 7 + seed) % ((trial % 2 == 0) ? 72 : 40)), trial % 2 == 0);
     end
     check_reset_values("register after the short-reset trials");
+
+    phase("configure command raised just after a short core reset");
+    for (int trial = 0; trial < 32; trial++) begin
+      short_reset_command_trial(trial, ((trial % 2 == 1) ? 26.0 : 1.0) + 2.7 * real'((trial / 2) % 9) + 0.1 * real'(seed % 5),
+                                2.0 + real'((trial * 11 + seed) % ((trial % 2 == 1) ? 60 : 30)), trial % 2 == 1);
+    end
+    check_reset_values("register after the short-reset command trials");
 
     // test_mode only changes while every reset is released, when both inputs of each bypass are high
     phase("resets in test mode, which bypasses the reset synchronizers");

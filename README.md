@@ -138,8 +138,8 @@ Open, and not required by the specification:
 Weaknesses: the Booth-row and carry-save functions are still repeated in three units (their
 widths differ). A 0.5 ns slew limit on the whole design, needed for the SRAM pins, costs cell area.
 The register port may acknowledge an access that the core executed just before a core reset
-within three `clk_reg` edges of it (DR-09, DR-17). In run 10's draw, mutants 15, 32, 92, 99 and
-111 survive; none changes an output (`doc/checks.rst`, section Survivors of the run 10 draw), and
+within three `clk_reg` edges of it (DR-09, DR-17). In the draw of the current RTL, mutants 15, 32, 92, 99
+and 111 survive; none changes an output (`doc/checks.rst`, section Survivors of the current draw), and
 the locked bench cannot take a test for them. Mutant 31 of the earlier draws was set aside by
 sign-off's analysis on this machine and survived on a slower one (96.7%); `doc/checks.rst`
 (section Mutant 31) gives every run's figure and the argument that it changes no output. The

@@ -8,7 +8,7 @@ export TMPDIR = /tmp
 PYTHON ?= python3
 RESULTS = build/flow/results/sky130hd/pangani_prd/base
 REPORTS = build/flow/reports/sky130hd/pangani_prd/base
-STAGES = synth floorplan gp place cts grt route eco antenna skew finish
+STAGES = synth floorplan gp place cts grt route eco antenna skew slew finish
 
 .PHONY: ci ci-flow ci-function model-test unit-test function check-tests check-tests-rtl check-tests-synth \
         check-tests-placed check-floorplan early clean views $(STAGES) signoff checks handoff
@@ -66,7 +66,8 @@ route: grt
 eco: route
 antenna: eco
 skew: antenna
-finish: skew
+slew: skew
+finish: slew
 
 check-floorplan: $(PLACED_STAGE)
 	openroad -python -exit -no_splash tests/flow/check_floorplan.py \

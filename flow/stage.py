@@ -83,8 +83,14 @@ STAGES = {
         "targets": None,
         "result": "5_6_port_skew.odb",
     },
-    "finish": {
+    "slew": {
         "after": "skew",
+        "inputs": ["flow/slew_fix.tcl", "flow/clock_procs.tcl", "flow/padding.tcl"],
+        "targets": None,
+        "result": "5_7_slew.odb",
+    },
+    "finish": {
+        "after": "slew",
         "inputs": ["flow/finish.mk"],
         "targets": ["clean_finish", "do-finish", "do-gds"],
         "result": "6_final.gds",
@@ -137,7 +143,7 @@ def report_timing(stage):
 
 
 PATCHES = {"eco": ("eco.tcl", "5_4_eco"), "antenna": ("antenna.tcl", "5_5_antenna"),
-           "skew": ("port_skew.tcl", "5_6_port_skew")}
+           "skew": ("port_skew.tcl", "5_6_port_skew"), "slew": ("slew_fix.tcl", "5_7_slew")}
 
 
 ACCESS_PINS = os.path.join(RESULTS, "prd_eco_access_pins.txt")
@@ -191,6 +197,15 @@ def patch(stage):
                        "PRD_TIMING_REPORT=prd_timing_eco_input_func.txt",
                        "PRD_CLOCK_TREE_BUILT=1"])
         eco_with_access_retries(script, stem)
+    elif stage == "slew":
+        # Extract the skew stage's database in a run of its own, whose SPEF the slew repair reads
+        orfs(["run"], [f"RUN_SCRIPT={PROJECT}/flow/report_timing.tcl",
+                       "RUN_LOG_NAME_STEM=prd_timing_slew_input_func",
+                       "PRD_TIMING_ODB=5_6_port_skew.odb",
+                       f"PRD_TIMING_SDC={PROJECT}/constraints/func.sdc",
+                       "PRD_TIMING_REPORT=prd_timing_slew_input_func.txt",
+                       "PRD_CLOCK_TREE_BUILT=1"])
+        orfs(["run"], [f"RUN_SCRIPT={PROJECT}/flow/{script}", f"RUN_LOG_NAME_STEM={stem}"])
     else:
         orfs(["run"], [f"RUN_SCRIPT={PROJECT}/flow/{script}", f"RUN_LOG_NAME_STEM={stem}"])
     for suffix in ("odb", "sdc"):

@@ -124,23 +124,23 @@ insertion delay in the table.
    * - ``clk_core``
      - 12.5 ns
      - south
-     - 2.849, 3.160, 3.646
-     - 1.123, 1.253, 1.484
-     - 0.797
+     - 2.913, 3.124, 3.560
+     - 1.154, 1.237, 1.441
+     - 0.647
    * - ``clk_stream``
      - 32.552 ns
      - west
-     - 1.950, 2.151, 2.217
-     - 0.761, 0.834, 0.861
-     - 0.267
+     - 1.945, 2.181, 2.244
+     - 0.760, 0.848, 0.876
+     - 0.299
    * - ``clk_reg``
      - 50 ns
      - east
-     - 1.547, 1.577, 1.599
-     - 0.580, 0.591, 0.605
-     - 0.052
+     - 1.523, 1.556, 1.571
+     - 0.575, 0.583, 0.596
+     - 0.047
 
-The figures are measured on the final layout of run 12 with its SPEF by
+The figures are measured on the final layout of run 14 with its SPEF by
 ``checks/clock_tree.py``,
 one run per clock::
 
@@ -220,7 +220,7 @@ stopped. In ``func`` both are 0.
      - Flip-flops per chain
    * - 0 to 5
      - ``clk_core``
-     - 630, 629, 629, 629, 629 and 624
+     - 629, 629, 629, 629, 629 and 628
    * - 6
      - ``clk_stream``
      - 587
@@ -228,10 +228,10 @@ stopped. In ``func`` both are 0.
      - ``clk_reg``
      - 87
 
-The lengths, 4,444 flip-flops in all, are those that the placement of the current flow stitched and
+The lengths, 4,447 flip-flops in all, are those that the placement of the current flow stitched and
 wrote to ``prd_scan_chains.txt`` in its reports. Later stages do not stitch the chains again.
 ``checks/scan_flush.py`` flushes every chain of the final netlist against that report, and on the
-final layout of run 10 all eight chains flush.
+final layout of run 14 all eight chains flush.
 
 
 Metal fill and density

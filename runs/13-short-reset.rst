@@ -1,5 +1,5 @@
 13: Short core resets, the ECO's parasitics and a port register's clock
-======================================================================
+=======================================================================
 
 The RTL changed once (commit 9742c28): the core's request synchronizer and ``request_seen`` in
 ``prd_regs`` leave a core reset in the seen state, so that a register request still high when a

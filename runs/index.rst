@@ -142,3 +142,13 @@ without the 1,525,700 um2 of the eight macros.
      - 0
      - A: 0
      - A: 480,403
+   * - :doc:`14-request-after-reset`
+     - f6d0381 (core waits for the port's view of a core reset, slew stage)
+     - 5
+     - GDS with the skew and slew stages, full sign-off (SIGNOFF PASS, 29 checks)
+     - +2.258 (ss), shift +7.455
+     - 0
+     - +0.103 (ff)
+     - 0
+     - 0
+     - 480,990

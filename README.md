@@ -24,9 +24,9 @@ then ran on that database, whose earlier stages that commit does not change. It 
 Run 14 holds two changes of the register port's reset handling (`doc/design_review.rst`, DR-17).
 The core's request synchronizer leaves a core reset in the seen state, and after a core reset the
 core takes no request until it has seen, through a two-flop synchronizer, the register port's
-view of the reset (`core_ready` low); until then it counts a high request as seen. An access is
-therefore executed exactly once across a core reset of any length, and the locked bench's 64
-short-reset trials pass. The flow changed since run 12 in four places, the first three through run 14's
+view of the reset (`core_ready` low); until then it counts a high request as seen. The locked
+bench's 64 short-reset trials (core resets of 2 to 73 ns around a read, a write or a configure
+command) and its long-reset tests check that each access is executed once. The flow changed since run 12 in four places, the first three through run 14's
 full build and the fourth on its database: the global-route repair aims at the 0.5 ns limit itself (it stalled with a 25% margin in
 run 11; it now takes about a minute); the ECO estimates its new nets from placement before it
 reads the extraction, lists its slow pins on the extracted wires before its repair, repairs again
@@ -105,10 +105,11 @@ clock structure of `flow/cts_pre.tcl`, clock-net slew repair and reports of `flo
 at the tree stage, at global route and before the ECO, the ECO stage on the routed database, the
 port-register skew and slew stages after it), the project's own checks (`doc/checks.rst`), each
 shown failing on a bad input, the memory rebank note (`doc/rebanking.rst`, one page), the
-integration notes (`doc/integration.rst`), the hand-off views with their read-back, and releases
-1.0 and 1.1. Every build holds the 171 signal pins at release 1.0's positions, and `make checks`
-fails on any pin that moves. The register port executes every access exactly once across a core
-reset of any length (DR-17, `test=reset_core`). The global-route repair no longer stalls: run 14's
+integration notes (`doc/integration.rst`), the hand-off views with their read-back (last written
+and read back for run 10's layout; `make handoff` was not run on run 14's), and releases 1.0 and
+1.1. Every build holds the 171 signal pins at release 1.0's positions, and `make checks`
+fails on any pin that moves. The register port executes each access once across a core reset, in
+every trial of `test=reset_core` (DR-17). The global-route repair no longer stalls: run 14's
 repair found 95 slew violations and took 62 s. The port-register skew of `clk_core` is within
 its limit (sign-off `clocks`). The electrical limits are met at every corner in both modes: the ECO gives its new nets estimates, and the slew stage buffers the nets that the extraction of the routed layout puts near the limit.
 

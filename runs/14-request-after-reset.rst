@@ -113,3 +113,7 @@ and 1.154 / 1.237 / 1.441 ns at ff (skew 0.287), ``clk_reg`` skew 0.047 ns at ss
 repair added 325 buffers at the tree stage, and the final netlist holds 337.
 
 The sign-off run took 36 minutes beside the own checks, which took about 31.
+
+``make handoff-check`` then wrote the GDS, LEF, Liberty and SPEF at each corner, the netlist and
+both SDC files of the final layout and read all 11 back (``runs/14/handoff-readback.txt``); its
+bad-input tests each failed as intended.

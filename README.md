@@ -105,9 +105,8 @@ clock structure of `flow/cts_pre.tcl`, clock-net slew repair and reports of `flo
 at the tree stage, at global route and before the ECO, the ECO stage on the routed database, the
 port-register skew and slew stages after it), the project's own checks (`doc/checks.rst`), each
 shown failing on a bad input, the memory rebank note (`doc/rebanking.rst`, one page), the
-integration notes (`doc/integration.rst`), the hand-off views with their read-back (last written
-and read back for run 10's layout; `make handoff` was not run on run 14's), and releases 1.0 and
-1.1. Every build holds the 171 signal pins at release 1.0's positions, and `make checks`
+integration notes (`doc/integration.rst`), the hand-off views with their read-back (`make handoff-check`
+on run 14's layout read all 11 views, `runs/14/handoff-readback.txt`), and releases 1.0 and 1.1. Every build holds the 171 signal pins at release 1.0's positions, and `make checks`
 fails on any pin that moves. The register port executes each access once across a core reset, in
 every trial of `test=reset_core` (DR-17). The global-route repair no longer stalls: run 14's
 repair found 95 slew violations and took 62 s. The port-register skew of `clk_core` is within

@@ -205,8 +205,12 @@ the input path.
        (``core_ready`` low), and until then it counts a high request as seen; its request
        synchronizer also leaves reset in the seen state. A request that the port offered before it
        saw a reset shorter than its view of it is therefore never executed; the core executes it
-       once, when the port offers it again. In test mode the reset synchronizers are bypassed, a
-       short core reset can pass the port unseen, and the core does not wait.
+       once, when the port offers it again. All of this holds as long as ``rst_core_n`` stays high
+       for at least five ``clk_reg`` cycles after ``rst_core_n`` or ``rst_reg_n`` rises, the limit
+       of the interface specification (section Resets): a core reset inside that window can leave
+       the core while ``core_ready`` is still low from the earlier reset, and the core then takes
+       that low as the port's view of the new reset. In test mode the reset synchronizers are
+       bypassed, a short core reset can pass the port unseen, and the core does not wait.
      - ``test=reset_core``: an acknowledged write and a configure command held across a core
        reset, a request raised during the reset, 32 trials of a read or write of ROOT_U[0]
        with a core reset of 2 to 73 ns placed 70 to 150 ns after ``reg_req`` rises, each checked

@@ -159,7 +159,8 @@ A reset is asserted asynchronously and released through a two-flop synchronizer 
 so you can drive the reset ports without synchronizing them to the block's clocks. The clock of a
 domain must run for its reset release to take effect.
 
-You can assert each reset alone at any time, and no order is required at power-up or afterwards.
+You can assert each reset alone at any time, except as the interface specification (section Resets)
+limits ``rst_core_n`` after a reset ends, and no order is required at power-up or afterwards.
 The interface specification (section Resets) gives what a reset of each domain does at the ports,
 including an access in the first cycle after it ends. Two consequences matter for the chip:
 

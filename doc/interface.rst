@@ -553,7 +553,8 @@ stream reset therefore clears the core side of the input path about four ``clk_c
 reset the two sides of the input FIFO clear in turn through a request and acknowledge handshake,
 and ``s_axis_tready`` rises only when both have cleared, about ten ``clk_stream`` cycles after the
 later reset ends. The register port sees the core enter reset two ``clk_reg`` edges after the core
-does and leave it four edges after, and only then passes a request to it.
+does and leave it four edges after, and only then passes a request to it. Once ``rst_core_n`` or
+``rst_reg_n`` has risen, keep ``rst_core_n`` high for at least five ``clk_reg`` cycles.
 
 An access that the core executed just before a core reset can still be acknowledged on the first
 three ``clk_reg`` edges after ``rst_core_n`` falls (the design acknowledges on the first two at

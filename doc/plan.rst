@@ -292,7 +292,8 @@ Crossings
        (``core_ready``) returns to the core through a two-flop synchronizer that also leaves reset
        high; after a core reset the core counts a high request as seen until it has seen
        ``core_ready`` low, so that it executes only a request that the port offers after it has
-       seen the reset. In test mode the core does not wait.
+       seen the reset, as long as ``rst_core_n`` keeps the limit of the interface specification
+       (section Resets) after a reset ends. In test mode the core does not wait.
    * - core read data and done
      - register port
      - The read data is held in a core register until the request falls, and the done level crosses

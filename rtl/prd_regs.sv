@@ -93,7 +93,8 @@ module prd_regs (
 
   // The register port's view of the core reset. After a core reset the core takes no request
   // until it has seen this level low, so that every execution starts from an offer that the port
-  // makes after it has seen the reset; until then a high request counts as seen. In test mode the
+  // makes after it has seen the reset, as long as rst_core_n stays high for five clk_reg cycles
+  // after a core or port reset ends; until then a high request counts as seen. In test mode the
   // reset synchronizers are bypassed and a short core reset can pass the port unseen, so the
   // core does not wait there, and it leaves test mode as if the port had seen its last reset.
   prd_sync #(

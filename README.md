@@ -128,7 +128,10 @@ Open, and not required by the specification:
 Weaknesses: the Booth-row and carry-save functions are still repeated in three units (their
 widths differ). A 0.5 ns slew limit on the whole design, needed for the SRAM pins, costs cell area.
 The register port may acknowledge an access that the core executed just before a core reset
-within three `clk_reg` edges of it, as the interface specification allows (DR-09, DR-17). In the
+within three `clk_reg` edges of it, as the interface specification allows (DR-09, DR-17). A core
+reset that falls within five `clk_reg` cycles after a core or register-port reset ends can have a
+request executed twice; the interface specification (section Resets) forbids such a reset, and no
+test drives one (DR-17). In the
 draw of the current RTL, mutants 15, 32, 92, 99 and 111 survive; none changes an output
 (`doc/checks.rst`, section Survivors of the current draw), and the locked bench cannot take a test
 for them. Mutant 31 of the earlier draws was set aside by sign-off's analysis on this machine and

@@ -263,8 +263,9 @@ the eight SRAM instances, that the model was written at its corner's voltage and
 that every driver with a load has parasitics. It lists every view as read or not read and fails on
 any error, or any warning while a view is read. It does not judge timing, which sign-off does.
 
-On the views of the run 14 layout it read all 11 views and passed (``runs/14/handoff-readback.txt``).
-Each SPEF leaves 742 drivers unannotated, none of them with a load. ``make handoff-check`` then runs
+On the views of the run 14 layout it read all 11 views and passed (``runs/14/handoff-readback.txt``),
+and so it did on those of run 15, the same layout (``runs/15/handoff-readback.txt``).
+Each SPEF of those runs leaves 719 drivers unannotated, none of them with a load. ``make handoff-check`` then runs
 ``tests/flow/test_handoff_readback.py``, which shows the read-back failing on a truncated Liberty
 model, a missing SPEF, a LEF without one pin, an SDC that names an unknown port, a truncated GDS
 and a missing ``sta``.

@@ -152,3 +152,13 @@ without the 1,525,700 um2 of the eight macros.
      - 0
      - 0
      - 480,990
+   * - :doc:`15-reset-limit`
+     - db6f9a4 (core-reset limit stated; comment change only)
+     - 5
+     - GDS rebuilt in one make run, byte-identical to run 14's but for dates; full sign-off (SIGNOFF PASS, 29 checks)
+     - +2.258 (ss), shift +7.455
+     - 0
+     - +0.103 (ff)
+     - 0
+     - 0
+     - 480,990

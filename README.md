@@ -10,16 +10,21 @@ that holds a preamble. It is one flat block on sky130hd at 80 MHz with eight
 
 ![Routed layout](runs/routed.png)
 
-The picture is the final database of run 14 (macros in grey, standard-cell density in blue, signal
+The picture is the final database of run 14, which run 15 repeated byte for byte (macros in grey, standard-cell density in blue, signal
 pins in red).
 
-**Status: signed off (SIGNOFF PASS, run 14).** Release 1.1 (commit 5077932, tag `release-1.1`, run 10) is the last
+**Status: signed off (SIGNOFF PASS, run 15).** Release 1.1 (commit 5077932, tag `release-1.1`, run 10) is the last
 release; release 1.2 has not been cut. The figures below are from run 14 (`runs/14-request-after-reset.rst`),
-the layout of commit f6d0381. It was built from an empty `build/` at eight threads through the
-`skew` stage with the flow of commit ad042ce; the `slew` stage of commit f6d0381 and `finish`
-then ran on that database, whose earlier stages that commit does not change. It was signed off with
-`signoff run signoff/pangani_prd.toml --record` (`runs/signoff.csv`, `runs/14/`) and checked with
-`make checks`. Its sign-off run gave SIGNOFF PASS: 29 checks passed, none failed or open, with DRC (0 violations) and LVS (10 of 10) among them, and the pending list is empty. Every own check passed (`runs/14/own-checks.txt`).
+the layout of commit f6d0381, and run 15 (`runs/15-reset-limit.rst`) repeated them at commit
+db6f9a4. Run 14 was built from an empty `build/` at eight threads through the `skew` stage with
+the flow of commit ad042ce, after which the `slew` stage of commit f6d0381 and `finish` ran on
+that database. Run 15 built commit db6f9a4, which changes only documents and a comment, in one
+`make finish` from an empty `build/`: every database from the floorplan to the final one is byte
+for byte run 14's, and the GDS differs only in its dates. Both were signed off with `signoff run
+signoff/pangani_prd.toml --record` (`runs/signoff.csv`, unchanged by run 15, and `runs/14/`,
+`runs/15/`) and checked with `make checks`. Each sign-off run gave SIGNOFF PASS: 29 checks passed,
+none failed or open, with DRC (0 violations) and LVS (10 of 10) among them, and the pending list
+is empty. Every own check passed (`runs/15/own-checks.txt`).
 
 Run 14 holds two changes of the register port's reset handling (`doc/design_review.rst`, DR-17).
 The core's request synchronizer leaves a core reset in the seen state, and after a core reset the
@@ -47,7 +52,7 @@ that match a gate's delay.
 ## Targets and results
 
 Figures are from run 14 (L = 5, sign-off figures in `runs/signoff.csv`) unless the row says
-otherwise. Slacks are sign-off's, on extracted parasitics with 5% OCV. Figures on
+otherwise; run 15 gave the same figures on the same layout at commit db6f9a4. Slacks are sign-off's, on extracted parasitics with 5% OCV. Figures on
 paths from or to an SRAM pin rest on the macro's typical-only Liberty view with a 10% derate and
 are estimates (`doc/rebanking.rst`).
 
@@ -106,7 +111,7 @@ at the tree stage, at global route and before the ECO, the ECO stage on the rout
 port-register skew and slew stages after it), the project's own checks (`doc/checks.rst`), each
 shown failing on a bad input, the memory rebank note (`doc/rebanking.rst`, one page), the
 integration notes (`doc/integration.rst`), the hand-off views with their read-back (`make handoff-check`
-on run 14's layout read all 11 views, `runs/14/handoff-readback.txt`), and releases 1.0 and 1.1. Every build holds the 171 signal pins at release 1.0's positions, and `make checks`
+on run 15's layout read all 11 views, `runs/15/handoff-readback.txt`), and releases 1.0 and 1.1. Every build holds the 171 signal pins at release 1.0's positions, and `make checks`
 fails on any pin that moves. The register port executes each access once across a core reset, in
 every trial of `test=reset_core` (DR-17). The global-route repair no longer stalls: run 14's
 repair found 95 slew violations and took 62 s. The port-register skew of `clk_core` is within
@@ -114,7 +119,7 @@ its limit (sign-off `clocks`). The electrical limits are met at every corner in 
 
 Open against the specification:
 
-- None. Every target of the specification is met in run 14, and sign-off passed with an empty pending list.
+- None. Every target of the specification is met in runs 14 and 15, and sign-off passed with an empty pending list.
 
 Open, and not required by the specification:
 
@@ -161,7 +166,8 @@ It runs the model tests, the transform unit test, the own checks' bad-input test
 placement, then the floorplan and scan check and `signoff run --early` on the globally placed
 database. The flow gets three threads and the function checks the rest. At commit ad042ce, in a fresh
 clone with an empty home folder and six CPUs (`make ci CI_CORES=6`), beside a full build on the
-same machine, it took about 26 minutes.
+same machine, it took about 26 minutes; at commit db6f9a4, with seven CPUs (`make ci CI_CORES=7`)
+beside the first 32 minutes of run 15's build, 32 minutes.
 
 `make signoff` builds everything from a clean checkout to GDS (`synth`, `floorplan`, `gp`,
 `place`, `cts`, `grt`, `route`, `eco`, `antenna`, `skew`, `slew`, `finish`), runs `signoff run
@@ -177,7 +183,8 @@ committed. On eight threads of an otherwise idle build machine (15 cores), run 1
 minutes from synthesis to GDS through the skew stage (global placement 18 minutes, global routing
 12, detailed routing 68, the ECO 24, antenna repair 19, the skew stage 22), the slew stage 16
 minutes with its extraction and finish 3; its sign-off run took 36 minutes (DRC 2,130 s), beside
-the own checks, which took about 31.
+the own checks, which took about 31. Run 15 took 3 hours 16 minutes from synthesis to GDS in one
+make run, with a CI run beside it for the first 32 minutes, and its sign-off run 37.
 
 Layout: `rtl/` (one module per file), `tb/` (bench), `model/` (reference model and vector
 generator), `tests/` (cases, model, unit, floorplan and own-check tests), `checks/` (own checks),
